@@ -1,0 +1,333 @@
+Page-migration engine: specification
+====================================
+
+The engine redirects the four memory-channel request streams of a CXL Type 3
+memory expander while hot pages move between the DDR5 tier and the far tier.
+It tracks 128 pages in flight, records which lines are written while a page is
+copied, commits a page in one cycle, broadcasts its invalidation to 32 agents
+and retires the committed mapping once every agent in the page's target mask
+has acknowledged it. The 1,152-bit host-to-media pass-through bus crosses the
+block on its own clock. What is seen at the ports and registers is in the
+interface note (Interface of the page-migration engine); this note gives the
+design behind it.
+
+The block is one flat level, ``pme``, on ASAP7 with M8 and M9 removed, at
+800 MHz on ``clk_core`` and 1.0 GHz on ``clk_fab``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``lookup_lane`` (x4)
+     - Five-stage lookup pipeline, its two table SRAMs (one per way), the
+       table entry check and tag compare, the window search and the merge
+   * - ``commit_window``
+     - Flop CAM of ``COMMIT_DEPTH`` committed pages, four lane search ports,
+       one command-check port, one insert and in-order retirement
+   * - ``dirty_tracker``
+     - The four dirty-line SRAMs (one per lane), 512 empty flags, one set
+       port per lane and the round read for ``migration_ctrl``
+   * - ``migration_ctrl``
+     - Command decode, frame check, allocation, the table-write broadcast,
+       the info SRAM, copy and recopy requests, rounds, commit or cancel and
+       completions
+   * - ``inval_unit``
+     - Broadcast with per-agent credits, per-agent acknowledgment state and
+       the pipelined reduction that gates retirement
+   * - ``cfg_regs``
+     - Configuration registers
+   * - ``pass_through``
+     - Two register stages each way on ``clk_fab``
+   * - wrappers
+     - ``sram_*`` around each SRAM macro, ``clock_gate`` around the ICG
+       cell, ``reset_sync`` for each reset
+
+Addresses and memories
+----------------------
+
+A request carries a 40-bit device address, so a 4 KB page frame number has 28
+bits and a page 64 lines. The table is 2-way set associative with 64 sets,
+indexed by the old frame's low 6 bits. A slot is numbered ``2 * set + way``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - Table, lane N way W
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8
+     - tag 21:0, state 23:22, new frame 51:24, zero 55:52, check 63:56
+   * - Dirty lines, lane N
+     - ``fakeregfile_128x64`` (1R1W, bit mask)
+     - 4
+     - one bit per line of the slot
+   * - Info
+     - ``fakeram7_128x64`` (single port)
+     - 1
+     - old frame 27:0, new frame 55:28, command sequence (tag) 63:56
+
+Table states are FREE (00), COPYING (01) and COMMITTED (10). Only COPYING is a
+hit for the lanes. The check bits are an extended Hamming code over the 56
+data bits: seven Hamming bits and an overall parity bit. One flag per slot
+marks entries written since reset, so a reset leaves the table empty without
+a sweep of the SRAMs. Reads return the word from before a write to the same
+address at the same edge, which is what the kit's register-file view assumes
+for separate read and write clocks tied together.
+
+The slot's frames, target mask and state are also held in flops in
+``migration_ctrl``. The frames serve the frame check, which must see all 128
+slots, and the mask goes into the window at the commit.
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work (request sampled at edge k)
+   * - L0
+     - Input register at edge k. The set index drives both table SRAMs'
+       read address.
+   * - L1
+     - The SRAMs sample the address at edge k+1. The header moves to the L1
+       register and the slot flags of the set are sampled.
+   * - L2
+     - SRAM data, check-bit decode and correction, tag compare on both ways.
+       The result (hit, slot, COPYING, write) is registered at edge k+2 and
+       reported to ``migration_ctrl``.
+   * - L3
+     - Window search on the registered frame and merge, registered at edge
+       k+3. A COPYING write hit sends valid, slot and line (14 bits) to
+       ``dirty_tracker``.
+   * - L4
+     - Output register at edge k+4.
+
+The path from the SRAM's clock to the L2 register is the lane's critical one:
+218 ps of read access with the 10% derate of a typical-only view, then the
+syndrome, the correction and a 22-bit compare, within 1,250 - 35 ps less the
+register's setup. Moving the window search into L3 keeps the CAM off that
+path, and it also means that the commit decision reads the lanes' write hits
+from registers.
+
+Dirty tracking
+--------------
+
+A lane's set always owns its dirty SRAM's write port. Each lane keeps one
+empty flag per slot (512 in all). ``migration_ctrl`` sets a slot's four flags
+at allocation and at each round read. A set to a slot whose flag is set writes
+the whole word through an all-ones mask, which clears the other lines, and
+clears the flag. Any other set writes one bit through the mask. No separate
+clear write exists, so one lane writing every cycle cannot starve a clear.
+
+The lane's set leaves the L3 register at edge k+3, is registered beside the
+SRAM at k+4, and writes at k+5. The L2 report of the same write is visible in
+the cycle after t = k+2, so the write lands at t+3.
+
+A round read at edge R reads the slot's four words, samples the four empty
+flags and sets them. A flag that was set makes its word read as zero. A set
+that writes at R is folded into what the round read. A round therefore covers
+every write hit reported at t <= R-3, and ``migration_ctrl`` keeps the lanes'
+reports of the last three cycles so that a round whose read is clean also
+checks the reports with t >= R-2. The words of the four lanes are ORed into
+the page's dirty-line mask.
+
+Commit
+------
+
+A page commits only when nothing is left to recopy. The commit happens at the
+first clock edge C at which the page's last round read found no dirty line, no
+lane has reported a write hit to it since (t >= R-2), none reports one in the
+cycle before C, and the window has room. A report while the page waits for its
+commit starts another round.
+
+The commit writes the COMMITTED entry into way W of all four lanes' tables
+and inserts the page into the window at one edge. The write data and the
+window entry are loaded a cycle or more ahead into registers that sit beside
+each lane pair and beside the window, so only the commit enable is decided in
+the last cycle, from the lanes' L2 registers through a 7-bit slot compare. A
+lookup whose SRAM read is at or before C sees COPYING, and its window search,
+at edge k+2 or later, decides:
+
+- k+2 <= C-1: no window entry. The page is COPYING, a write is recorded, and
+  its report at t = k+2 <= C-1 blocks the commit at C.
+- k+2 >= C: the window entry gives the new frame.
+
+So every lookup sees the whole commit or none of it, and no write goes to the
+old frame without being recorded before a commit that could lose it.
+
+The slot is freed at the commit. The window entry carries the completion
+fields (tag, old frame and rounds), and no recopy or copy-done report for the
+slot is outstanding then, so the slot can be reused at once.
+
+Rounds and cancellation
+-----------------------
+
+Each slot moves through these states: WAIT (5 cycles after allocation, so that
+every lookup that missed the new entry has left the lanes), COPY (page copy
+to be offered), BUSY (copy-done reports outstanding), READ (round read to
+make), RECOPY (line recopies to offer), READY (clean, waiting to commit) and
+back to FREE at commit or cancellation.
+
+Copy-done reports come back in request order. ``migration_ctrl`` keeps a
+32-entry queue of the slot of each outstanding request and a flag for the last
+request of a round, so a report finishes a round when its flag is set. An
+error report marks the slot, which is then cancelled with COPY_ERROR when its
+round finishes. A page whose round ``max_rounds`` read is still dirty is
+cancelled with CANCELLED. A cancellation writes FREE into the slot's four
+table entries, frees the slot and writes the completion.
+
+Only one slot issues recopies at a time. Its dirty-line mask is held in a
+64-bit register and one recopy per dirty line leaves per accepted cycle, in
+line order. The info SRAM supplies the frames of every copy request and of the
+commit and cancellation. Its single port is shared in this order: allocation
+write, commit read, cancellation read, copy-request read.
+
+Frame check
+-----------
+
+A MIGRATE command conflicts if its old and new frames are equal, or either
+equals the old or new frame of a slot in flight or of a window entry. The
+slots' frames are compared in flops, 16 slots a cycle, so the check takes 8
+cycles. Each cycle's matches are kept in a 128-bit vector and masked with the
+in-flight flags at the deciding edge, together with the window's fifth compare
+port, so the result is the state at that edge. Comparing every slot, and not
+only those of the command's set, catches a new frame that is in flight as
+another page's old frame or new frame in a different set. BUSY is decided at
+the same edge from the two ways' flags of the old frame's set.
+
+One command is taken at a time. With 8 cycles of check, a cycle of allocation
+and up to a few cycles of waiting for the table write ports, a migration
+command can be taken about every 12 cycles, which is inside the 16 cycles of
+the commit rate.
+
+Invalidation and retirement
+---------------------------
+
+The window is a circular buffer of ``COMMIT_DEPTH`` entries. Each holds the
+old and new frame, the invalidation sequence, the target mask, a flag that its
+broadcast has left, and the completion fields. Broadcasts leave in window
+order, each when every agent in its mask holds a credit.
+
+``inval_unit`` keeps, per agent, the last sequence sent and the last sequence
+acknowledged. When a broadcast goes to an agent with nothing outstanding, its
+last acknowledged sequence is set to one below the new sequence, so an idle
+agent never looks as if it had acknowledged a page it has not seen.
+
+The retirement check reduces the agents in the head's mask to the oldest of
+their acknowledged sequences, in a pipeline of three stages:
+
+1. for each agent, the distance of its last acknowledged sequence from the
+   head's sequence, modulo 256 (255 for an agent outside the mask);
+2. the minimum over groups of eight agents;
+3. the minimum of the four groups, compared with the head's sequence.
+
+Each sample carries the window index and sequence of the head that it was
+taken for, and whether that head's broadcast had left when the sample was
+taken. A result retires the head only if it was taken for the current head
+after its broadcast left. A result sampled with an older head's mask is
+dropped, because agents outside that mask may still hold the old frame. The
+oldest acknowledged sequence is at most 31 behind the newest in flight, so
+the modulo-256 distances never wrap.
+
+An entry lives in the window for the 256 cycles that the agents may take plus
+about seven cycles of the engine's own registers (broadcast, acknowledgment
+register, three reduction stages, retirement and completion). One commit per
+16 cycles therefore needs 263 / 16 = 16.4, so at least 17 entries.
+``COMMIT_DEPTH`` is set to 32 (see Size below), which also absorbs credit
+waits.
+
+Completions
+-----------
+
+One completion register feeds ``cmd_cpl_*``. Retirement has priority over
+cancellation, which has priority over a command's own completion. A command
+holds ``cmd_req_ready`` low until its completion is written or its page is
+allocated.
+
+Clocks, resets and test
+-----------------------
+
+``clk_fab`` clocks only ``pass_through``, and no signal crosses between the
+two clocks. The only synchronizers are the two reset synchronizers, each two
+flops that assert asynchronously and release on their own clock. Every other
+flop has a synchronous reset or none, which lets the ASAP7 scan flop, which has
+no reset pin, replace every register. The ready outputs are gated by the
+synchronizer's output, so they fall as soon as a reset starts.
+
+The minimum reset length of 4 cycles of the domain's clock covers the two
+synchronizer stages and one edge of every synchronously reset register. No
+pipeline or handshake in either domain needs longer, since every valid flag
+and every state register clears at the first edge with the synchronized reset
+low.
+
+Clock gates are the ASAP7 ICG cell behind the ``clock_gate`` wrapper, with
+``test_mode`` on the test enable. They gate the lanes' header registers, the
+window entries and the slot flop arrays, whose enables are the stage valid,
+the insert and the allocation. ``scan_en`` and ``test_mode`` are 0 in
+``func`` and 1 in ``shift``, where both clocks run at 10 ns on their own ports.
+Full scan uses 16 chains: 0 to 13 on ``clk_core`` and 14 and 15 on
+``clk_fab``, never mixed, stitched by placement after global placement. No
+chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The data flow sets the floorplan. Lane requests and the copy interface enter
+from the south, commands, invalidation and acknowledgments from the north,
+and the pass-through crosses from west to east and back.
+
+- South: the eight table SRAMs in a row on the core's south edge, two per lane
+  under that lane's logic and port slice, lane 0 westmost, each with a channel
+  of about 5 um on its pin side for pin access and hold buffers. The row takes
+  8 x 8.36 + 8 x 5 = 107 um. The copy ports sit between lanes 1 and 2.
+- Centre: ``commit_window``, equidistant from the four lanes' L3 stages.
+- North: ``dirty_tracker`` with its four SRAMs and the info SRAM in a row
+  along the north edge near its centre, with ``migration_ctrl`` below them and
+  ``inval_unit`` with the acknowledgment registers along the north edge.
+- West and east: bands of about 10 um for the pass-through registers, 1,152 to
+  a band. The first stage of each direction sits at its input edge and the
+  second at its output edge, so the full-width run lies between the stages,
+  with a buffer after each first stage.
+
+Pins
+~~~~
+
+The west and east edges each carry 1,152 pass-through pins. The macros block
+M1 to M4, so M4 is usable only in the height between the south table row
+(28.0 um plus its channel) and the north dirty SRAMs (33.6 um plus channel).
+M4 pins are placed only in that height, and the rest go on M6. At two tracks a
+pin (0.096 um on M4, 0.128 um on M6) a core of height H gives
+(H - 72) / 0.096 M4 slots and H / 0.128 M6 slots. About 780 pins go on M6 and
+372 on M4, and the floorplan script checks that both fit. North and south
+pins are on M5 and M7.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals and the grid share M1 to M7. A build-time script removes M8, M9, V7
+and V8 from a copy of the kit's platform, and every step uses that copy. The
+grid has M1 and M2 rails, M5 vertical straps, M6 straps only every 20 um, and
+M7 vertical straps on the 20 um pitch of the chip's feed points, where the
+supply pins are. The macros block M1 to M4, so they are fed from their M4
+pins by the M5 straps above them. The pass-through wires run on M4 (between
+the macro rows) and M6, across the full width.
+
+Size
+----
+
+``COMMIT_DEPTH`` moves the size most. The frame flops of the 128 slots
+(7,168 bits), their masks (4,096 bits) and the pass-through (2,304 bits) are
+most of the registers. ``COMMIT_DEPTH`` is 32, the top of the accepted range,
+because a deeper window holds more commits in flight against late
+acknowledgments and credit waits, and the first synthesis records the count
+at that depth in the run records.

@@ -1,0 +1,30 @@
+include = "signoff/pme.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/pme/base/1_synth.v"
+odb = "build/flow/results/asap7/pme/base/6_final.odb"
+gds = "build/flow/results/asap7/pme/base/6_final.gds"
+
+[platform]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_shift.sdc"]
