@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the requirements, with
+concrete failing cases. Each finding below keeps its failing case, its
+severity, what was done about it and the test or run that covers it. Bench
+runs are named by their plusargs (``test=directed`` and so on). Findings R1 to
+R10 come from the first review and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A write reaches L2 two cycles before the commit and goes to the old
+       frame. A read and a later write on another lane hit the window and go
+       to the new frame. The final recopy then overwrites the later write.
+     - high
+     - A page commits only after a clean round and with no write recorded
+       since, the commit cycle's own reports included. Nothing is recopied
+       after a commit. A page still dirty after ``max_rounds`` is cancelled.
+     - ``test=directed`` case R1, the pipeline model
+   * - R2
+     - With idle agents, a new window entry retires before its only target
+       has seen it, because nothing looks outstanding.
+     - high
+     - Each entry holds its mask and a broadcast-left flag. An idle agent's
+       last acknowledged sequence is set one below the new one when it is
+       sent. Retirement needs a sample taken after the broadcast left.
+     - ``test=directed`` case R2 (idle engine, and credits at zero at the
+       commit), bench assertion on every retirement
+   * - R3
+     - A depth of 16 carries one commit per 16.4 cycles at 256-cycle
+       acknowledgments, so the backlog grows.
+     - medium
+     - ``COMMIT_DEPTH`` is 32, above the 17 that the rate needs, and
+       retirement uses the head's own mask.
+     - ``test=workload``: commits offered every 16 cycles, acknowledgments
+       at 256 cycles, window-full cycles counted
+   * - R4
+     - Page A moved to B and B is still in the window. Moving B to C is
+       accepted, and a late write through A is lost.
+     - high
+     - The window has a fifth compare port for commands. Old or new frame
+       equal to either frame of a window entry or an in-flight page gives
+       CONFLICT.
+     - ``test=directed`` case R4
+   * - R5
+     - A lane request in the first cycle after release is dropped, and a
+       command is taken by a ready output that stays high into a reset.
+     - medium
+     - Ready outputs are gated by the synchronizer's output. The interface
+       note names E3 as the first accepting edge.
+     - ``test=reset``: requests at E2, E3 and E4, and readies at a reset
+       asserted mid-cycle
+   * - R6
+     - One lane writing every cycle starves the dirty clears, so commands
+       and configuration stop.
+     - medium
+     - No clear writes exist. Empty flags per lane and slot make the next
+       set rewrite the whole word.
+     - ``test=directed`` case R6: 1,000 cycles of writes while a
+       configuration read and a command are taken within 32 cycles
+   * - R7
+     - A slot freed at the final drain is reused while its recopy is still
+       held by ``copy_req_ready``, so the recopy and the completion carry the
+       new page's frames.
+     - high
+     - With R1 nothing is outstanding at a commit. The window entry holds the
+       completion fields. A cancelled slot is freed only after its last
+       copy-done.
+     - ``test=directed`` case R7, reference model checks every copy request
+       and completion
+   * - R8
+     - The outline overstated the cell area, and at 52% the south macro row
+       and the west and east pins did not fit.
+     - high
+     - Dirty SRAMs moved north. West and east pins split between M4 and M6.
+       The floorplan script checks the row, bands and pin slots.
+     - floorplan check in CI
+   * - R9
+     - A 6 um band cannot hold 1,152 scan flops with their buffers.
+     - medium
+     - Bands of about 10 um, half full, with a buffer after each first
+       stage.
+     - floorplan check in CI, band utilization after placement
+   * - R10
+     - Setting ``COMMIT_DEPTH`` by cell count always picks 32 and looks like
+       logic added for size.
+     - low
+     - Not changed. The depth is the requirements' own size parameter, and a
+       deeper window absorbs late acknowledgments and credit waits.
+     - first synthesis, cell count recorded in the run records
+   * - S1
+     - A reduction result sampled with the previous head's mask retires the
+       next entry, whose own agent has not acknowledged.
+     - high
+     - Each reduction sample carries the head index, sequence and
+       broadcast-left flag that it was taken with, and retires only that
+       head.
+     - ``test=directed`` case S1, bench assertion on every retirement
+   * - S2
+     - The frame check read only the command's set, so a new frame that is
+       another set's old or new frame in flight was accepted.
+     - high
+     - The check compares both frames with both frames of all 128 slots,
+       16 a cycle from flops, and with the window.
+     - ``test=directed`` case S2
+   * - S3
+     - A copy reads a line before an earlier write to it has reached memory,
+       and the page commits with stale data.
+     - high
+     - The interface binds the copy engine and schedulers to order copy reads
+       after every write whose response preceded the request. The page copy
+       waits five cycles after allocation so that lookups that missed the
+       page have left the lanes.
+     - ``test=directed`` case S3, the pipeline model
+   * - S4
+     - A copy-done from before a core reset completes a new page's copy.
+     - medium
+     - The copy engine and agents are reset with the engine and drop their
+       work. The interface note states it.
+     - ``test=reset``, the protocol model
+   * - S5
+     - The pass-through's M4 budget counted tracks over the macros, which
+       block M4.
+     - medium
+     - M4 pins only between the macro rows, the rest on M6. The floorplan
+       script checks both layers' slots.
+     - floorplan check in CI, global-route congestion on M4 and M6
