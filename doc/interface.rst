@@ -450,6 +450,12 @@ domain takes a transfer: a lane request or a pass-through word sampled at E3
 is handled, and ``cmd_req_ready`` and ``copy_done_ready`` are high in the
 cycle before E3. A request sampled before E3 is dropped.
 
+A core reset also drops every committed page in the window. Writes that the
+window had already sent to a new frame are then not redirected any more, and
+no completion reports that page. The host must therefore reset the engine
+only when every MIGRATE has its completion, or treat the pages of MIGRATE
+commands without a completion as lost.
+
 The copy engine and every invalidation agent are reset with ``rst_core_n``.
 They drop their outstanding requests, broadcasts and acknowledgments, and the
 agents return their initial credits after the reset, so no report from before

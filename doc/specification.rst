@@ -192,6 +192,19 @@ line order. The info SRAM supplies the frames of every copy request and of the
 commit and cancellation. Its single port is shared in this order: allocation
 write, commit read, cancellation read, copy-request read.
 
+
+The protocol and pipeline models settled these points, which the RTL follows:
+
+- A copy-done report can arrive while the slot still offers recopies, and
+  only the report flagged as the last of its round ends the round.
+- A clean round read that meets a write report at R-2 or R-1 is followed by
+  another round read without recopies, and that read counts as a round.
+- A write report to a page that waits for its commit after its last allowed
+  round cancels it with CANCELLED.
+- A report for a free slot is ignored, and a lookup whose window search hits
+  sends no dirty set, although its table read saw COPYING.
+- CONFLICT is reported ahead of BUSY when both apply.
+
 Frame check
 -----------
 
@@ -223,21 +236,26 @@ acknowledged. When a broadcast goes to an agent with nothing outstanding, its
 last acknowledged sequence is set to one below the new sequence, so an idle
 agent never looks as if it had acknowledged a page it has not seen.
 
-The retirement check reduces the agents in the head's mask to the oldest of
-their acknowledged sequences, in a pipeline of three stages:
+The retirement check reduces the agents in the head's mask to whether the
+oldest of their acknowledged sequences is the head's or later, in a pipeline
+of three stages:
 
-1. for each agent, the distance of its last acknowledged sequence from the
-   head's sequence, modulo 256 (255 for an agent outside the mask);
-2. the minimum over groups of eight agents;
-3. the minimum of the four groups, compared with the head's sequence.
+1. for each agent, a flag that it is outside the mask or that its last
+   acknowledged sequence minus the head's sequence, modulo 256, is below 128;
+2. the AND of each group of eight flags;
+3. the AND of the four groups.
 
-Each sample carries the window index and sequence of the head that it was
-taken for, and whether that head's broadcast had left when the sample was
-taken. A result retires the head only if it was taken for the current head
-after its broadcast left. A result sampled with an older head's mask is
-dropped, because agents outside that mask may still hold the old frame. The
-oldest acknowledged sequence is at most 31 behind the newest in flight, so
-the modulo-256 distances never wrap.
+The oldest acknowledged sequence in the mask is the head's or later exactly
+when every flag is set. Each sample carries the window index of the head that
+it was taken for, and a sample is taken only while that head's broadcast has
+left. A result retires the head only if it was taken for the current head. A
+result sampled with an older head's mask is dropped, because agents outside
+that mask may still hold the old frame. An agent in the head's mask has, once
+the head's broadcast has left, a last acknowledged sequence between one below
+the head's and 31 above it, so the modulo-256 difference never wraps. Note
+that a plain distance from the head, without the sign test, reads the same for
+an agent one behind as for an agent outside the mask. The protocol model
+found that reading, and it would retire the head at once.
 
 An entry lives in the window for the 256 cycles that the agents may take plus
 about seven cycles of the engine's own registers (broadcast, acknowledgment
