@@ -1,0 +1,39 @@
+# SUPPLY CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M6 carries the pass-through across the full width, so its straps come only every 20 um. The M7 straps
+# land on the chip's feed points at a 20 um pitch, and the block's supply pins are on M7.
+proc centred {pitch width spacing} {
+  return [expr {$pitch / 2 - $width - $spacing / 2}]
+}
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+set pitch $::env(GRID_M5_PITCH)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset [centred $pitch 0.12 0.072]
+set pitch $::env(GRID_M6_PITCH)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset [centred $pitch 0.288 0.096]
+set pitch $::env(GRID_M7_PITCH)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $pitch -offset [centred $pitch 0.544 0.096]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 arrays break the deck's cut spacing, so the M6 to M7 vias get an explicit pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+# The SRAMs block M1 to M4 and have their supply rails on M4, so M5 straps over each macro take them up to
+# the M6 straps of the core grid.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64} \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
