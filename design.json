@@ -27,9 +27,9 @@
     "top": "pme_tb",
     "files": ["tb/pme_ref.sv", "tb/pme_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/protocol_cases.txt"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=reset +seed=1", "+test=reset +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pme_ref.sv",
