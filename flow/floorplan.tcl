@@ -159,8 +159,7 @@ foreach inst [concat $tables $dirty $info] {
 
 # PASS-THROUGH BANDS
 # Each band takes the first stage of the direction that enters there and the second stage of the one that
-# leaves. The registers are recorded here as a group and moved into their band after global placement:
-# the global placer diverged (GPL-0305) with the bands as placement regions.
+# leaves. The registers are recorded here as a group and moved into their band after global placement.
 proc reaches {iterm way depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {

@@ -1,0 +1,267 @@
+set project [file dirname [file dirname [file normalize [info script]]]]
+set results $project/build/flow/results/asap7/pme/base
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$results/scan_chains.tsv"}]
+read_db $database
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc check {ok message} {
+  if {$ok} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+}
+
+proc setting {name} {
+  set text [read [open $::project/flow/config.mk]]
+  if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
+    error "flow/config.mk sets no $name"
+  }
+  return [string trim $value]
+}
+
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+
+# UTILIZATION AND ASPECT
+# The outline is sized at exactly the target from the synthesized and scan-replaced netlist. Taps, port
+# buffers and placement repair then add area, so the placed design may sit up to 3 points above the target
+# and 1 below it.
+set target [setting CORE_UTILIZATION_TARGET]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$area / $core_width / $core_height}]
+check [expr {$utilization >= $target - 0.01 && $utilization <= $target + 0.03}] \
+  [format "utilization %.1f%% (target %.0f%%, -1 to +3 points)" [expr {100 * $utilization}] [expr {100 * $target}]]
+set aspect [expr {$core_width / $core_height}]
+check [expr {abs($aspect - [setting CORE_ASPECT_TARGET]) <= 0.01}] [format "aspect ratio %.3f" $aspect]
+
+# MACRO ROWS
+set band_width 10.0
+set lane_width [expr {($core_width - 2 * $band_width) / 4}]
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  if {$master eq "fakeregfile_64x64"} {
+    regexp {lane\D{0,2}(\d+)} $name -> lane
+    set lane_centre [expr {$core_lx + $band_width + ($lane + 0.5) * $lane_width}]
+    set pin_edge [expr {$orient eq "MY" ? [um [$box xMax]] : [um [$box xMin]]}]
+    set inside [expr {[um [$box xMin]] >= $lane_centre - $lane_width / 2 && [um [$box xMax]] <= $lane_centre + $lane_width / 2}]
+    set facing [expr {$orient eq "MY" ? $pin_edge < $lane_centre : $pin_edge > $lane_centre}]
+    check [expr {abs([um [$box yMin]] - $core_ly) < 0.1 && $orient in {R0 MY} && $inside && $facing}] \
+      "$name in the south row under lane $lane, pins to the lane's centre ($orient)"
+  } else {
+    set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set central [expr {abs($centre - ($core_lx + $core_ux) / 2) < $core_width / 4}]
+    check [expr {abs([um [$box yMax]] - $core_uy) < 0.1 && $orient in {R0 MY} && $central}] \
+      "$name in the north row near the centre ($orient)"
+  }
+}
+
+# KEEP-OUTS
+# No standard cell may enter a macro's halo, which is the row cut of the tap cell step.
+set halo_x [expr {[setting MACRO_ROWS_HALO_X] - 0.01}]
+set halo_y [expr {[setting MACRO_ROWS_HALO_Y] - 0.01}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [$inst getName] [expr {[um [$box xMin]] - $halo_x}] [expr {[um [$box yMin]] - $halo_y}] \
+      [expr {[um [$box xMax]] + $halo_x}] [expr {[um [$box yMax]] + $halo_y}]]
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out macro lx ly ux uy
+    if {[um [$box xMax]] > $lx && [um [$box xMin]] < $ux && [um [$box yMax]] > $ly && [um [$box yMin]] < $uy} {
+      lappend intruders "[$inst getName] near $macro"
+    }
+  }
+}
+check [expr {[llength $intruders] == 0}] "no cell in a macro halo ([llength $intruders] found: [lrange $intruders 0 2])"
+
+foreach {group lx ux} [list pass_through_west $core_lx [expr {$core_lx + $band_width}] \
+                            pass_through_east [expr {$core_ux - $band_width}] $core_ux] {
+  set outside 0
+  set members [[$block findGroup $group] getInsts]
+  foreach inst $members {
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $lx - 0.01 || [um [$box xMax]] > $ux + 0.01} {
+      incr outside
+    }
+  }
+  check [expr {[llength $members] == 1152 && $outside == 0}] "$group: [llength $members] registers, $outside outside the band"
+}
+
+# PINS
+# Each port pattern names its edge and layers. M4 pins must lie between the macro rows.
+set south_top $core_ly
+set north_bottom $core_uy
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[um [$box yMin]] < ($core_ly + $core_uy) / 2} {
+      set south_top [expr {max($south_top, [um [$box yMax]])}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [um [$box yMin]])}]
+    }
+  }
+}
+set die [$block getDieArea]
+set rules {
+  pt_h2m_in* west {M4 M6}   pt_m2h_out* west {M4 M6}
+  pt_h2m_out* east {M4 M6}  pt_m2h_in* east {M4 M6}
+  lane* south {M5 M7}       copy_* south {M5 M7}
+  cmd_* north {M5 M7}       inv_* north {M5 M7}       ack_* north {M5 M7}
+  * any {M4 M5 M6 M7}
+}
+set wrong {}
+set lane_spans [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                  [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+  foreach {pattern edge layers} $rules {
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  if {($edge ne "any" && $side ne $edge) || $layer ni $layers || $side eq "inside"} {
+    lappend wrong "$name ($side, $layer)"
+  } elseif {$layer eq "M4" && ($y < $south_top || $y > $north_bottom)} {
+    lappend wrong "$name (M4 over a macro row)"
+  }
+  if {[regexp {^lane(\d)_} $name -> lane]} {
+    dict lappend lane_spans $lane $x
+  }
+}
+check [expr {[llength $wrong] == 0}] "every pin on its edge and layer ([llength $wrong] wrong: [lrange $wrong 0 3])"
+set ordered 1
+for {set lane 0} {$lane < 3} {incr lane} {
+  set next [expr {$lane + 1}]
+  if {[tcl::mathfunc::max {*}[dict get $lane_spans $lane]] >= [tcl::mathfunc::min {*}[dict get $lane_spans $next]]} {
+    set ordered 0
+  }
+}
+check $ordered "lane pins in lane order from the west"
+
+# ROUTING LAYERS
+set named {}
+foreach file [concat [glob $project/flow/*.tcl] $project/flow/config.mk $project/Makefile [glob -nocomplain $project/constraints/*] \
+                $project/build/platform/asap7/config.mk $project/build/platform/asap7/fastroute.tcl \
+                $project/build/platform/asap7/setRC.tcl [glob $project/build/platform/asap7/openRoad/*.tcl] \
+                [glob $project/build/platform/asap7/openRoad/pdn/*]] {
+  if {[regexp {\m(M8|M9|V7|V8)\M} [read [open $file]]]} {
+    lappend named [file tail $file]
+  }
+}
+check [expr {[llength $named] == 0}] "no setting names M8, M9, V7 or V8 ([join $named {, }])"
+set above {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getRoutingLevel] > 7} {
+    lappend above [$layer getName]
+  }
+}
+check [expr {[llength $above] == 0}] "no routing layer above M7 in the database ([join $above {, }])"
+
+# SCAN CHAINS
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+  }
+  return ""
+}
+
+set chains [dict create]
+set listing [open $chain_file]
+gets $listing
+while {[gets $listing line] >= 0} {
+  lassign [split $line "\t"] chain clock position name
+  dict lappend chains $chain [list $clock $name]
+}
+close $listing
+set mixed {}
+set lengths [dict create clk_core {} clk_fab {}]
+dict for {chain members} $chains {
+  set expected [expr {$chain < 14 ? "clk_core" : "clk_fab"}]
+  set previous ""
+  foreach member $members {
+    lassign $member clock name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $clock ne $expected || [clock_root $inst] ne $expected} {
+      lappend mixed "$chain:$name"
+    } elseif {$previous ne "" && [[$inst findITerm SI] getNet] ne [[$previous findITerm QN] getNet]} {
+      lappend mixed "$chain:$name (not stitched to its predecessor)"
+    }
+    set previous $inst
+  }
+  dict lappend lengths $expected [llength $members]
+}
+check [expr {[dict size $chains] == 16 && [llength $mixed] == 0}] \
+  "16 chains, each on its own clock ([llength $mixed] wrong: [lrange $mixed 0 2])"
+dict for {clock counts} $lengths {
+  check [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 1}] "$clock chains balanced ($counts)"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
