@@ -941,7 +941,7 @@ module migration_ctrl
             if (commit_fire && commit_slot == 7'(s)) begin
               slot_state[s] <= SLOT_FREE;
             end else if (written_now[s]) begin
-              slot_state[s] <= SLOT_READ;
+              slot_state[s] <= (slot_rounds[s] >= max_rounds) ? SLOT_CANCEL : SLOT_READ;
             end
           end
           default: begin
