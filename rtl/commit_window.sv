@@ -14,6 +14,8 @@ module commit_window
   output logic [LANES-1:0][FRAME_BITS-1:0] search_new_frame,
 
   // COMMAND CHECK PORT
+  input  logic                           check_active,
+  input  logic [2:0]                     check_phase,
   input  logic [FRAME_BITS-1:0]          check_old,
   input  logic [FRAME_BITS-1:0]          check_new,
   output logic                           check_conflict,
@@ -186,10 +188,12 @@ module commit_window
   end
 
   // COMMAND CHECK
-  // Each entry's match is registered from the value that the entry holds after
-  // the edge, the staged insert included, so the port shows the window as it is
-  // at the deciding edge.
+  // Four entries a cycle are compared while the command is checked, and an
+  // entry inserted meanwhile is compared from the staging registers as it goes
+  // in. Entries change only at insertion, so masking the matches with the
+  // valid flags shows the window as it is at the deciding edge.
   logic             stage_match;
+  logic [3:0]       group_match;
   logic [DEPTH-1:0] check_match;
 
   function automatic logic frames_meet(input logic [FRAME_BITS-1:0] old_frame,
@@ -199,9 +203,22 @@ module commit_window
 
   assign stage_match = frames_meet(stage_old, stage_new);
 
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [4:0] index;
+      index          = {check_phase, 2'(j)};
+      index          = (32'(index) < DEPTH) ? index : 5'd0;
+      group_match[j] = frames_meet(entry_old[index], entry_new[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      check_match[e] <= insert_here[e] ? stage_match : frames_meet(entry_old[e], entry_new[e]);
+      if (insert_here[e]) begin
+        check_match[e] <= stage_match;
+      end else if (check_active && check_phase == 3'(e / 4)) begin
+        check_match[e] <= group_match[e % 4];
+      end
     end
   end
 
@@ -231,5 +248,17 @@ module commit_window
   assign head_old      = entry_old[head_index];
   assign head_rounds   = entry_rounds[head_index];
   assign head_sequence = entry_sequence[head_index];
+
+  // HAZARD CHECKS
+  logic [DEPTH-1:0] same_old;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      same_old[e] = valid[e] & (entry_old[e] == stage_old);
+    end
+  end
+
+  insert_with_room: assert property (@(posedge clk) disable iff (!rst_n) insert_enable |-> !full);
+  one_old_frame:    assert property (@(posedge clk) disable iff (!rst_n) insert_enable |-> same_old == '0);
 
 endmodule

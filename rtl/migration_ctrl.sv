@@ -39,6 +39,8 @@ module migration_ctrl
   input  logic [63:0]                  round_mask,
 
   // COMMIT WINDOW
+  output logic                         check_active,
+  output logic [2:0]                   check_phase,
   output logic [FRAME_BITS-1:0]        check_old,
   output logic [FRAME_BITS-1:0]        check_new,
   input  logic                         check_conflict,
@@ -156,7 +158,6 @@ module migration_ctrl
   logic [FRAME_BITS-1:0] command_new;
   logic [FRAME_BITS-1:0] command_old;
   logic [3:0]            command_status;
-  logic [2:0]            check_phase;
   logic [SLOTS-1:0]      check_match;
   logic                  command_transfer;
   logic                  command_taken;
@@ -167,6 +168,7 @@ module migration_ctrl
   assign command_mask   = command[87:56];
   assign command_new    = command[55:28];
   assign command_old    = command[27:0];
+  assign check_active   = command_state == CMD_CHECK;
   assign check_old      = command_old;
   assign check_new      = command_new;
 
@@ -188,7 +190,7 @@ module migration_ctrl
   logic [AGENTS-1:0]     slot_mask [SLOTS];
 
   always_ff @(posedge clk) begin
-    if (command_state == CMD_CHECK) begin
+    if (check_active) begin
       for (int i = 0; i < 16; i++) begin
         check_match[{check_phase, 4'(i)}] <= (slot_old[{check_phase, 4'(i)}] == command_old)
                                            | (slot_old[{check_phase, 4'(i)}] == command_new)
@@ -1022,5 +1024,24 @@ module migration_ctrl
       cmd_cpl_data <= {command_opcode, command_tag, command_final, 8'd0, 4'd0, 6'd0, 2'd0, command_value};
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // HAZARD CHECKS
+  // ---------------------------------------------------------------------------
+  function automatic logic copy_outstanding(input logic [6:0] slot);
+    logic found;
+    found = (copy_req_valid && request_slot == slot) || (recopy_active && recopy_slot == slot);
+    for (int i = 0; i < COPY_QUEUE; i++) begin
+      if (6'(i) < queue_count && queue_slot[5'(queue_head + 5'(i))] == slot) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  commit_with_copies: assert property (@(posedge clk) disable iff (!rst_n) commit_fire |-> !copy_outstanding(commit_slot));
+  one_slot_waits:     assert property (@(posedge clk) disable iff (!rst_n) write_allocate |-> !wait_active);
+  done_with_request:  assert property (@(posedge clk) disable iff (!rst_n) copy_done_valid |-> queue_count != '0);
+  queue_in_bounds:    assert property (@(posedge clk) disable iff (!rst_n) copy_transfer |-> queue_count < 6'(COPY_QUEUE));
 
 endmodule

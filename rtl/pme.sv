@@ -161,6 +161,8 @@ module pme #(
   );
 
   // COMMIT WINDOW
+  logic                           check_active;
+  logic [2:0]                     check_phase;
   logic [pme_pkg::FRAME_BITS-1:0] check_old;
   logic [pme_pkg::FRAME_BITS-1:0] check_new;
   logic                           check_conflict;
@@ -202,6 +204,8 @@ module pme #(
     .search_frame         (search_frame),
     .search_hit           (search_hit),
     .search_new_frame     (search_new_frame),
+    .check_active         (check_active),
+    .check_phase          (check_phase),
     .check_old            (check_old),
     .check_new            (check_new),
     .check_conflict       (check_conflict),
@@ -330,6 +334,8 @@ module pme #(
     .round_slot         (round_slot),
     .round_done         (round_done),
     .round_mask         (round_mask),
+    .check_active       (check_active),
+    .check_phase        (check_phase),
     .check_old          (check_old),
     .check_new          (check_new),
     .check_conflict     (check_conflict),
