@@ -258,7 +258,11 @@ module commit_window
     end
   end
 
-  insert_with_room: assert property (@(posedge clk) disable iff (!rst_n) insert_enable |-> !full);
-  one_old_frame:    assert property (@(posedge clk) disable iff (!rst_n) insert_enable |-> same_old == '0);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      insert_with_room: assert (!insert_enable || !full);
+      one_old_frame:    assert (!insert_enable || same_old == '0);
+    end
+  end
 
 endmodule

@@ -118,7 +118,11 @@ module inval_unit
       end
     end
 
-    credit_limit: assert property (@(posedge clk) disable iff (!rst_n) credit_return[a] && !taken |-> credits != 4'd15);
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        credit_limit: assert (!credit_return[a] || taken || credits != 4'd15);
+      end
+    end
 
     // An agent with nothing outstanding is moved to one below the new sequence,
     // so that it never looks as if it had acknowledged a page it has not seen.

@@ -136,7 +136,11 @@ module lookup_lane
     assign way_hit[way]           = l1_written[way] & ~way_uncorrectable[way] & (entry_state == ENTRY_COPYING) & (entry_tag == l1_hdr[39:18]);
   end
 
-  one_way_hits: assert property (@(posedge clk) disable iff (!rst_n) l1_valid |-> !(way_hit[0] && way_hit[1]));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      one_way_hits: assert (!l1_valid || !(way_hit[0] && way_hit[1]));
+    end
+  end
 
   // L2 REGISTERS
   logic [79:0] l2_hdr;

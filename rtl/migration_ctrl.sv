@@ -1039,9 +1039,13 @@ module migration_ctrl
     return found;
   endfunction
 
-  commit_with_copies: assert property (@(posedge clk) disable iff (!rst_n) commit_fire |-> !copy_outstanding(commit_slot));
-  one_slot_waits:     assert property (@(posedge clk) disable iff (!rst_n) write_allocate |-> !wait_active);
-  done_with_request:  assert property (@(posedge clk) disable iff (!rst_n) copy_done_valid |-> queue_count != '0);
-  queue_in_bounds:    assert property (@(posedge clk) disable iff (!rst_n) copy_transfer |-> queue_count < 6'(COPY_QUEUE));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      commit_with_copies: assert (!commit_fire || !copy_outstanding(commit_slot));
+      one_slot_waits:     assert (!write_allocate || !wait_active);
+      done_with_request:  assert (!copy_done_valid || queue_count != '0);
+      queue_in_bounds:    assert (!copy_transfer || queue_count < 6'(COPY_QUEUE));
+    end
+  end
 
 endmodule
