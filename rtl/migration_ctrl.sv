@@ -75,9 +75,7 @@ module migration_ctrl
   output logic                         cancel_event
 );
 
-  // ---------------------------------------------------------------------------
   // SLOT STATE VECTORS
-  // ---------------------------------------------------------------------------
   slot_state_t      slot_state [SLOTS];
   logic [SLOTS-1:0] in_flight;
   logic [SLOTS-1:0] copy_vector;
@@ -95,9 +93,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // LANE WRITE REPORTS
-  // ---------------------------------------------------------------------------
   logic [SLOTS-1:0]      written_now;
   logic [LANES-1:0]      history_write;
   logic [LANES-1:0][6:0] history_slot;
@@ -138,9 +134,7 @@ module migration_ctrl
     return hit;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // COMMAND REGISTER
-  // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
     CMD_IDLE,
     CMD_CHECK,
@@ -273,9 +267,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // ALLOCATION REQUESTS
-  // ---------------------------------------------------------------------------
   logic       allocate_table;
   logic       allocate_info;
   logic [6:0] allocate_slot;
@@ -283,9 +275,7 @@ module migration_ctrl
 
   assign accept = (command_state == CMD_DECIDE) & ~conflict & ~set_busy;
 
-  // ---------------------------------------------------------------------------
   // INFO SRAM
-  // ---------------------------------------------------------------------------
   logic        info_commit_request;
   logic        info_cancel_request;
   logic        info_recopy_request;
@@ -341,9 +331,7 @@ module migration_ctrl
   assign info_new = info_read[55:28];
   assign info_old = info_read[27:0];
 
-  // ---------------------------------------------------------------------------
   // TABLE WRITE PORT
-  // ---------------------------------------------------------------------------
   // The commit reserves the port a cycle ahead, and its write enable alone is
   // decided in the last cycle. Cancellation goes before allocation.
   logic        commit_possible;
@@ -418,9 +406,7 @@ module migration_ctrl
   assign allocation_done = write_allocate;
   assign inject_used     = write_allocate;
 
-  // ---------------------------------------------------------------------------
   // ALLOCATION
-  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_table <= 1'b0;
@@ -478,9 +464,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // WAIT
-  // ---------------------------------------------------------------------------
   // The empty flags are set four edges after allocation, not at it, so a set
   // still in flight from a page cancelled in the slot just before lands
   // ahead of them. Lookups sampled from the allocation edge on write later.
@@ -511,9 +495,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // COPY-DONE QUEUE
-  // ---------------------------------------------------------------------------
   logic [6:0] queue_slot [COPY_QUEUE];
   logic       queue_last [COPY_QUEUE];
   logic [4:0] queue_head;
@@ -554,9 +536,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // PER-SLOT ROUNDS AND ERRORS
-  // ---------------------------------------------------------------------------
   logic [3:0] slot_rounds       [SLOTS];
   logic       slot_error        [SLOTS];
   logic [1:0] slot_error_status [SLOTS];
@@ -577,9 +557,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // ROUNDS
-  // ---------------------------------------------------------------------------
   // A round covers the write reports up to three cycles before its read. The
   // reports of the two cycles before the read and of every cycle up to the
   // decision are gathered here, so a clean read is not trusted past them.
@@ -634,9 +612,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // RECOPIES
-  // ---------------------------------------------------------------------------
   logic                  recopy_ready;
   logic                  recopy_capture;
   logic [63:0]           recopy_mask;
@@ -689,9 +665,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // PAGE COPIES
-  // ---------------------------------------------------------------------------
   typedef enum logic [1:0] {
     PAGE_IDLE,
     PAGE_INFO,
@@ -741,9 +715,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // COPY REQUEST OUTPUT
-  // ---------------------------------------------------------------------------
   logic output_free;
   logic queue_room;
 
@@ -769,9 +741,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // COMMIT
-  // ---------------------------------------------------------------------------
   typedef enum logic [1:0] {
     COMMIT_IDLE,
     COMMIT_INFO,
@@ -833,9 +803,7 @@ module migration_ctrl
   assign insert_mask   = slot_mask[commit_slot];
   assign insert_rounds = slot_rounds[commit_slot];
 
-  // ---------------------------------------------------------------------------
   // CANCELLATION
-  // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
     CANCEL_IDLE,
     CANCEL_INFO,
@@ -900,9 +868,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // SLOT STATES
-  // ---------------------------------------------------------------------------
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -965,9 +931,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // COMPLETION REGISTER
-  // ---------------------------------------------------------------------------
   // Retirement goes first, then cancellation, then the command's own reply.
   logic        completion_free;
   logic        cancel_waiting;
@@ -1025,9 +989,7 @@ module migration_ctrl
     end
   end
 
-  // ---------------------------------------------------------------------------
   // HAZARD CHECKS
-  // ---------------------------------------------------------------------------
   function automatic logic copy_outstanding(input logic [6:0] slot);
     logic found;
     found = (copy_req_valid && request_slot == slot) || (recopy_active && recopy_slot == slot);
