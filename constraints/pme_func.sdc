@@ -22,10 +22,14 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # MODE
-# Functional mode: the scan flops take D.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the clock gates follow their enables.
-set_case_analysis 0 [get_ports test_mode]
+# The flow sets SCAN_PORTS_FREE and leaves both test inputs free, so that their trees get buffered and the
+# shift paths get hold repair. Held constant, scan_en reached all 23,544 scan flops unbuffered.
+if {![info exists ::env(SCAN_PORTS_FREE)]} {
+  # Functional mode: the scan flops take D.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: the clock gates follow their enables.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

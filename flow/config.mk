@@ -5,6 +5,7 @@ export DESIGN_NICKNAME = pme
 # SOURCES
 export VERILOG_FILES = $(DESIGN_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/pme_func.sdc
+export SCAN_PORTS_FREE = 1
 
 # MACROS
 SRAMS = fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64
@@ -42,6 +43,9 @@ export GRID_M7_PITCH = 20.0
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
+# The detailed placement optimizer ignores regions and moved 125 pass-through registers out of their band
+# (DPL-0008), so it is off.
+export ENABLE_DPO = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

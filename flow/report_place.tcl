@@ -35,6 +35,13 @@ foreach clock {clk_core clk_fab} {
   }
 }
 
+# WHOLE DESIGN
+# Paths bounded by set_max_delay (the resets) fall in no clock's group.
+puts [format "slack all setup: worst %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "slack all hold: worst %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 > $::env(WORK_HOME)/place_worst_path.txt
+
 # THRESHOLD VOLTAGE SHARE
 set block [ord::get_db_block]
 set counts [dict create L 0 R 0 SL 0]
@@ -60,6 +67,7 @@ puts [format "utilization: %.1f%% of %.0f um2 (cells, taps and macros)" [expr {1
 
 # CONGESTION
 if {[info exists ::env(ROUTE_ESTIMATE)] && $::env(ROUTE_ESTIMATE)} {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_report_file $::env(WORK_HOME)/congestion.rpt -allow_congestion
 }

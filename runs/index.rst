@@ -1,0 +1,27 @@
+Runs
+====
+
+Figures at SS with the 5% derates and 10% on the SRAMs, placement parasitics and ideal clocks. Area is the
+standard-cell, tap and macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS clk_core / clk_fab (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`first_placement`
+     - detailed placement
+     - +36.7 / +98.3
+     - 0
+     - +1.5 (ideal clocks)
+     - not measured
+     - not run
+     - 21,484 um2 in 39,781 um2 (54.0%)
+
+Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`.
