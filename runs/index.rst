@@ -22,6 +22,6 @@ standard-cell, tap and macro area over the core.
      - +1.5 (ideal clocks)
      - not measured
      - not run
-     - 21,484 um2 in 39,781 um2 (54.0%)
+     - 54.0% of 39,781 um2
 
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`.
