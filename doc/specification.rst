@@ -260,9 +260,8 @@ found that reading, and it would retire the head at once.
 An entry lives in the window for the 256 cycles that the agents may take plus
 about seven cycles of the engine's own registers (broadcast, acknowledgment
 register, three reduction stages, retirement and completion). One commit per
-16 cycles therefore needs 263 / 16 = 16.4, so at least 17 entries.
-``COMMIT_DEPTH`` is set to 32 (see Size below), which also absorbs credit
-waits.
+16 cycles therefore needs 263 / 16 = 16.4, so at least 17 entries. We set
+``COMMIT_DEPTH`` to 20 (see Size below).
 
 Completions
 -----------
@@ -343,9 +342,17 @@ the macro rows) and M6, across the full width.
 Size
 ----
 
-``COMMIT_DEPTH`` moves the size most. The frame flops of the 128 slots
-(7,168 bits), their masks (4,096 bits) and the pass-through (2,304 bits) are
-most of the registers. ``COMMIT_DEPTH`` is 32, the top of the accepted range,
-because a deeper window holds more commits in flight against late
-acknowledgments and credit waits, and the first synthesis records the count
-at that depth in the run records.
+``COMMIT_DEPTH`` moves the size most, by about 1,000 cells an entry. The
+frame flops of the 128 slots (7,168 bits), their masks (4,096 bits) and the
+pass-through (2,304 bits) are most of the 23,500 registers. The first
+synthesis gave 112,804 cells at a depth of 32 and 97,791 at 17, so every
+accepted depth lies far above the 50,000 of the first estimate, and the
+estimate is corrected to about 100,000 rather than met by a smaller design.
+
+We take the smallest depth that sustains the commit rate with margin. The
+testbench's sustained run (commits offered every 16 cycles, acknowledgments
+at the 256-cycle bound) found the window full in 1,600 cycles at 17 and 268
+at 18, and in none at 19, 20 and 24. Its count of full cycles is a lower
+bound inferred from broadcasts and retirements, so we keep one entry above
+the smallest clean depth and set ``COMMIT_DEPTH`` to 20. The entry above 17
+also absorbs credit waits and jitter in the commit times.

@@ -1,6 +1,6 @@
 // Page-migration redirect and invalidation engine, top level.
 module pme #(
-  parameter int COMMIT_DEPTH = 32,
+  parameter int COMMIT_DEPTH = 20,
   parameter int SCAN_CHAINS  = 16
 ) (
   // CLOCKS AND RESETS
