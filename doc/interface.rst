@@ -255,6 +255,10 @@ Configuration commands, rejected commands and BAD_OPCODE complete at once, in
 command order. An accepted MIGRATE completes when its page retires from the
 commit window (OK), or when it is cancelled. Completions of different
 commands can therefore leave in any order, and the tag tells them apart.
+The completion register loads a word whenever it is empty, whether or not
+``cmd_cpl_ready`` is high, so a configuration command's completion is
+presented while ``cmd_cpl_ready`` is still low, when the register is empty
+and no retirement or cancellation competes.
 Completions wait for ``cmd_cpl_ready``, and everything behind them waits too:
 retirement stops, the window fills and commits stop.
 
@@ -354,8 +358,13 @@ with one bit in error uses the corrected entry and sets
 ``ECC_STATUS.corrected``. An entry with two bits in error is treated as a miss
 and sets ``ECC_STATUS.uncorrectable``, so writes to that page are then not
 recorded. ECC_INJECT inverts check bits in all four lanes' copies of the next
-allocated page: one bit gives a correctable entry and two bits an
-uncorrectable one, until the page's commit or cancellation rewrites it.
+allocated page, until the page's commit or cancellation rewrites it. Bits 6:0
+of ECC_INJECT are the seven Hamming check bits and bit 7 the overall parity
+bit. Let h be the number of inverted Hamming bits and p the inverted parity
+bit. The entry is correctable, with its data intact, when h + p is odd and h
+is at most 1, and uncorrectable when h + p is even and h is not 0, or when
+h + p is odd and h is 4 or more. Odd patterns with h of 2 or 3 match a data
+column and are miscorrected, so they are not used for injection.
 
 Copy engine
 -----------
