@@ -53,3 +53,24 @@ gds: route
 
 clean_flow:
 	rm -rf $(WORK_HOME)
+
+# CHECKS
+SIGNOFF = signoff run signoff/pme.toml
+
+.PHONY: model function early ci signoff
+
+model:
+	$(MAKE) -C model all
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 function early
+	$(MAKE) --no-print-directory check_floorplan
+
+signoff: gds
+	$(SIGNOFF)
