@@ -74,3 +74,13 @@ ci:
 
 signoff: gds
 	$(SIGNOFF)
+
+# LAYOUT PICTURE
+PICTURE_STAGE ?= 3_place
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: picture
+
+picture:
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(WORK_HOME)/$(PICTURE_STAGE).def openroad -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/$(PICTURE_STAGE).def runs/layout_$(PICTURE_STAGE).png
