@@ -1,6 +1,4 @@
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -17,9 +15,6 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-set die [$block getDieArea]
-set die_ux [um [$die xMax]]
-set die_uy [um [$die yMax]]
 
 # OUTLINE CHECK
 set cell_area 0.0

@@ -30,13 +30,14 @@ foreach clock {clk_core clk_fab} {
         incr failing
       }
     }
-    puts [format "slack %s %s: worst %s ps, total %.1f ps, %d failing endpoints" \
+    puts [format "slack %s %s: worst %.1f ps, total %.1f ps, %d failing endpoints" \
       $clock [expr {$check eq "max" ? "setup" : "hold"}] $worst $total $failing]
   }
 }
 
 # WHOLE DESIGN
-# Paths bounded by set_max_delay (the resets) fall in no clock's group.
+# Paths bounded by set_max_delay (the resets) fall in no clock's group. This session reads the SDC as sign-off does,
+# with scan_en and test_mode held by case analysis.
 puts [format "slack all setup: worst %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts [format "slack all hold: worst %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 report_checks -path_delay max -group_path_count 3 -format end

@@ -24,4 +24,13 @@ standard-cell, tap and macro area over the core.
      - not run
      - 54.0% of 39,781 um2
 
+   * - :doc:`second_placement`
+     - detailed placement
+     - +51.7 / +54.3
+     - 0
+     - +1.3 (ideal clocks)
+     - not measured
+     - not run
+     - 54.3% of 35,670 um2
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`.

@@ -229,6 +229,24 @@ proc clock_root {inst} {
   return ""
 }
 
+# Repair may buffer a long link, so a scan input is traced back through buffers to the flop that drives it.
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set chains [dict create]
 set listing [open $chain_file]
 gets $listing
@@ -247,7 +265,7 @@ dict for {chain members} $chains {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || $clock ne $expected || [clock_root $inst] ne $expected} {
       lappend mixed "$chain:$name"
-    } elseif {$previous ne "" && [[$inst findITerm SI] getNet] ne [[$previous findITerm QN] getNet]} {
+    } elseif {$previous ne "" && [scan_source $inst] ne [[$previous findITerm QN] getNet]} {
       lappend mixed "$chain:$name (not stitched to its predecessor)"
     }
     set previous $inst
