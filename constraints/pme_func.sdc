@@ -2,10 +2,6 @@
 create_clock -name clk_core -period 1250 [get_ports clk_core]
 create_clock -name clk_fab -period 1000 [get_ports clk_fab]
 
-# clk_fab clocks only the pass-through registers and no signal crosses between the clocks. The only
-# synchronizers are the two reset synchronizers, each on its own clock, so the clocks are asynchronous.
-set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_fab]
-
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
@@ -29,6 +25,12 @@ if {![info exists ::env(SCAN_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: the clock gates follow their enables.
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # clk_fab clocks only the pass-through registers, no signal crosses between the clocks and the only
+  # synchronizers are the two reset synchronizers, so the clocks are asynchronous. Only the free test inputs
+  # reach registers of both clocks, which is why the groups exist in the flow alone: in sign-off's modes they
+  # would match no path.
+  set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_fab]
 }
 
 # DRIVERS AND LOADS

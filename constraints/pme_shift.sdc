@@ -2,10 +2,6 @@
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_fab -period 10000 [get_ports clk_fab]
 
-# The chains of the two clocks are never mixed, and no other signal crosses between them, so the clocks
-# stay asynchronous in shift as well.
-set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_fab]
-
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]

@@ -29,3 +29,22 @@ failed once:
 
 The check now traces a scan input back through buffers to the flop that drives it, and all 26 checks pass.
 The chains are 14 of 1,400 or 1,401 flops on clk_core and 2 of 1,152 on clk_fab.
+
+Early sign-off on this database
+-------------------------------
+
+``signoff run signoff/pme.toml --early build/flow/results/asap7/pme/base/3_place.odb`` first failed:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 184 s
+           fail paths: 2 of 14 exceptions match no path in any mode: set_clock_groups at constraints/pme_func.sdc:7, set_clock_groups at constraints/pme_shift.sdc:7
+
+No signal crosses between clk_core and clk_fab, so in sign-off's modes, where scan_en and test_mode are
+constant, the clock groups cut nothing. They stay only in the flow's reading of the functional SDC, where the
+free test inputs carry a delay on each clock. The shift SDC has none. Run again, lock, placement,
+exceptions, constrained and sdc all passed (SIGNOFF PARTIAL, as an early run gives at best).
+
+Global routing for congestion was started from ``make place_report`` with ``ROUTE_ESTIMATE=1`` and stopped
+after 35 minutes without a result, on one thread, before the clock trees exist. Congestion on M4, M6 and M7
+is not measured.
