@@ -15,7 +15,7 @@ export DESIGN_FILES
 # The platform's config.mk sets DONT_USE_CELLS with '=', so the flop without a scan twin is barred here on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)'
 RESULTS = $(WORK_HOME)/results/asap7/pme/base
 
 .PHONY: platform synth floorplan place place_report cts route gds check_floorplan clean_flow
