@@ -478,6 +478,35 @@ word sampled at edge k is driven after edge k+1 and sampled by the east
 neighbor at edge k+2. ``pt_m2h_out`` is ``pt_m2h_in`` delayed the same way.
 No signal crosses between ``clk_fab`` and ``clk_core``.
 
+Further details
+---------------
+
+These points follow from the implementation and are part of the interface.
+
+- A MIGRATE is checked for DISABLED at its transfer edge. A configuration
+  read or write takes effect at the edge at which its completion is written.
+- The rounds field counts round reads, saturates at 15 and is 0 when the
+  page copy itself failed. ``max_rounds`` is read at each round decision.
+  COPY_ERROR reports the page's first error status.
+- COUNTS.commits counts at the commit edge and COUNTS.cancellations when the
+  cancelled slot is freed. STATUS counts a page in flight from its allocation
+  to its commit or its release.
+- A page with an empty mask is still broadcast, with ``inv_mask`` 0.
+  Broadcasts leave at most every other cycle, and a credit returned in a
+  cycle cannot be spent by that cycle's broadcast.
+- When a broadcast goes to an agent with nothing outstanding and an
+  acknowledgment from that agent arrives in the same cycle, the
+  acknowledgment is dropped. An agent with nothing outstanding sends none.
+- A head retires five edges after the edge that samples its last needed
+  acknowledgment, when the completion register is free.
+- A copy-done report with no request outstanding is ignored.
+- The page copy is offered at A+7 at the earliest.
+- An entry error is reported for any valid lookup that reads a written entry
+  of its set, in either way, whether or not its tag matches. When several
+  lanes or both ways report in one cycle, ECC_STATUS takes the lowest lane's
+  slot, and way 0's within a lane.
+
+
 Where requests meet
 -------------------
 

@@ -124,7 +124,10 @@ Dirty tracking
 
 A lane's set always owns its dirty SRAM's write port. Each lane keeps one
 empty flag per slot (512 in all). ``migration_ctrl`` sets a slot's four flags
-at allocation and at each round read. A set to a slot whose flag is set writes
+four cycles after allocation (A+4) and at each round read. The flags are set
+at A+4 and not at A because sets from a page cancelled in the same slot just
+before can still land up to four edges after the cancellation. Lookups of the
+new page sampled from A on write at A+5 or later, so none of them is lost. A set to a slot whose flag is set writes
 the whole word through an all-ones mask, which clears the other lines, and
 clears the flag. Any other set writes one bit through the mask. No separate
 clear write exists, so one lane writing every cycle cannot starve a clear.
