@@ -29,8 +29,17 @@ standard-cell, tap and macro area over the core.
      - +51.7 / +54.3
      - 0
      - +1.3 (ideal clocks)
-     - not measured
+     - 93,970 (M6 10,562), see :doc:`congestion_first`
      - not run
      - 54.3% of 35,670 um2
 
-Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`.
+   * - :doc:`clean_checkout`
+     - detailed placement
+     - +42.8 / +109.8
+     - 0
+     - +3.1 (ideal clocks)
+     - not measured
+     - not run
+     - 54.3% of 36,407 um2
+
+Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`.
