@@ -132,4 +132,6 @@ R10 come from the first review and S1 to S5 from the second.
      - medium
      - M4 pins only between the macro rows, the rest on M6. The floorplan
        script checks both layers' slots.
-     - floorplan check in CI, global-route congestion on M4 and M6
+     - floorplan check in CI (372 M4 pins in 89 um between the rows, 780
+       M6 pins, each edge). Global route still finds M4 at 88% and M6 at 88%
+       of their tracks, an open item of the routing work
