@@ -892,7 +892,7 @@ module migration_ctrl
           end
           SLOT_BUSY: begin
             if (done_transfer && done_last && done_slot == 7'(s)) begin
-              slot_state[s] <= (slot_error[s] || done_error) ? SLOT_CANCEL : SLOT_READ;
+              slot_state[s] <= slot_state_t'((slot_error[s] || done_error) ? SLOT_CANCEL : SLOT_READ);
             end
           end
           SLOT_READ: begin
@@ -909,7 +909,7 @@ module migration_ctrl
             if (commit_fire && commit_slot == 7'(s)) begin
               slot_state[s] <= SLOT_FREE;
             end else if (written_now[s]) begin
-              slot_state[s] <= (slot_rounds[s] >= max_rounds) ? SLOT_CANCEL : SLOT_READ;
+              slot_state[s] <= slot_state_t'((slot_rounds[s] >= max_rounds) ? SLOT_CANCEL : SLOT_READ);
             end
           end
           default: begin
