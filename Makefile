@@ -51,8 +51,26 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# HAND-OFF VIEWS
+# Timing views are written one corner a session.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+
+handoff: gds
+	mkdir -p $(HANDOFF_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff.tcl HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) RUN_LOG_NAME_STEM=handoff_slow
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff.tcl HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) RUN_LOG_NAME_STEM=handoff_fast
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/pme.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/pme.spef
+	cp constraints/pme_func.sdc constraints/pme_shift.sdc flow/platform.py $(HANDOFF_DIR)/
+
 clean_flow:
 	rm -rf $(WORK_HOME)
+
+# A stage alone, without make's dependencies, to restart from the stage that changed (orfs-do-cts)
+orfs-%:
+	$(ORFS) $*
 
 # CHECKS
 SIGNOFF = signoff run signoff/pme.toml
@@ -84,3 +102,58 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 picture:
 	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(WORK_HOME)/$(PICTURE_STAGE).def openroad -exit -no_init scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/$(PICTURE_STAGE).def runs/layout_$(PICTURE_STAGE).png
+
+# PHYSICAL CHECKS
+VT_ODB ?= $(RESULTS)/6_final.odb
+OUTLINE_ODB ?= $(RESULTS)/2_floorplan.odb
+LAYERS_GDS ?= $(RESULTS)/6_final.gds
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+FAULT_DIR ?= $(BUILD_DIR)/faults
+OPENROAD = openroad -exit -no_init -threads 4
+
+.PHONY: check_vt check_outline check_layers clock_report check_faults
+
+check_vt:
+	VT_ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+check_outline:
+	OUTLINE_ODB=$(OUTLINE_ODB) $(OPENROAD) scripts/check_outline.tcl
+
+check_layers:
+	LAYERS_GDS=$(LAYERS_GDS) $(PYTHON_EXE) scripts/check_layers.py
+
+clock_report:
+	for corner in SS FF; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+# Each check must fail on its own bad input, for the reason planted.
+check_faults:
+	mkdir -p $(FAULT_DIR)
+	FAULT_IN=$(RESULTS)/2_floorplan.odb FAULT_OUT=$(FAULT_DIR)/slvt.odb $(OPENROAD) tests/cases/slvt_swap.tcl
+	! VT_ODB=$(FAULT_DIR)/slvt.odb $(OPENROAD) scripts/check_vt.tcl > $(FAULT_DIR)/check_vt.log
+	grep 'FAIL: SLVT share' $(FAULT_DIR)/check_vt.log
+	FAULT_IN=$(RESULTS)/2_floorplan.odb FAULT_OUT=$(FAULT_DIR)/skew.odb $(OPENROAD) tests/cases/outline_skew.tcl
+	! OUTLINE_ODB=$(FAULT_DIR)/skew.odb $(OPENROAD) scripts/check_outline.tcl > $(FAULT_DIR)/check_outline.log
+	grep 'FAIL: core aspect ratio' $(FAULT_DIR)/check_outline.log
+	$(PYTHON_EXE) tests/cases/m8_box.py $(FAULT_DIR)/m8_box.gds
+	! LAYERS_GDS=$(FAULT_DIR)/m8_box.gds $(PYTHON_EXE) scripts/check_layers.py > $(FAULT_DIR)/check_layers.log
+	grep 'FAIL: 5 shapes' $(FAULT_DIR)/check_layers.log
+	python3 tests/scan_break.py hold $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv $(FAULT_DIR)/scan_hold.v
+	! python3 scripts/scan_shift.py $(FAULT_DIR)/scan_hold.v --chains $(RESULTS)/scan_chains.tsv --work $(FAULT_DIR)/scan_shift > $(FAULT_DIR)/scan_shift.log
+	grep -q '^chain 14 .*FAIL' $(FAULT_DIR)/scan_shift.log
+	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --only gate --define FOUR_STATE_UNDRIVEN --work $(FAULT_DIR)/four_state > $(FAULT_DIR)/four_state.log
+	grep -q 'inv_valid is z' $(FAULT_DIR)/four_state.log
+
+# GATE-LEVEL SIMULATION
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+FOUR_STATE_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan_shift four_state
+
+scan_shift: platform
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(RESULTS)/scan_chains.tsv
+
+four_state: platform
+	python3 scripts/four_state.py $(FOUR_STATE_NETLIST)

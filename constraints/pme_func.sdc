@@ -83,10 +83,13 @@ set_output_delay {*}$core -min 0 $core_chains
 set_output_delay {*}$fab -max 500 $fab_chains
 set_output_delay {*}$fab -min 0 $fab_chains
 
-# The scan enable and test mode reach registers of both clocks.
-set_input_delay {*}$core -max 625 [get_ports {scan_en test_mode}]
+# The scan enable and test mode reach registers of both clocks. They change only in shift mode, whose SDC
+# times them at 100 MHz, so the flow, which leaves them free, gives them no budget at the functional clocks.
+set test_core [expr {[info exists ::env(SCAN_PORTS_FREE)] ? 0 : 625}]
+set test_fab [expr {[info exists ::env(SCAN_PORTS_FREE)] ? 0 : 500}]
+set_input_delay {*}$core -max $test_core [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$fab -max 500 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$fab -max $test_fab -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fab -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # RESETS

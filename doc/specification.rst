@@ -323,13 +323,18 @@ Pins
 ~~~~
 
 The west and east edges each carry 1,152 pass-through pins. The macros block
-M1 to M4, so M4 is usable only in the height between the south table row
-(28.0 um plus its channel) and the north dirty SRAMs (33.6 um plus channel).
-M4 pins are placed only in that height, and the rest go on M6. At two tracks a
-pin (0.096 um on M4, 0.128 um on M6) a core of height H gives
-(H - 72) / 0.096 M4 slots and H / 0.128 M6 slots. About 780 pins go on M6 and
-372 on M4, and the floorplan script checks that both fit. North and south
-pins are on M5 and M7.
+M1 to M4, so over a macro row M6 is the only horizontal layer, and the lanes
+and the dirty SRAMs need all of it there. Every west and east pin is
+therefore placed in the height between the south table row (28.0 um plus its
+channel) and the north dirty SRAMs (33.6 um plus channel), on M4 and M6. At
+two tracks a pin (0.096 um on M4, 0.128 um on M6, clear of the M6 straps) the
+89 um between the rows give 910 M4 and 605 M6 slots. Both layers are filled
+to the same share, 692 pins on M4 and 460 on M6, and the floorplan script
+checks that both fit. North and south pins are on M5 and M7.
+
+A first placement with 780 M6 pins spread over the full height overflowed
+global routing over both macro rows, where those wires took a third of M6
+(record "Global-route congestion after the second placement").
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -339,8 +344,8 @@ and V8 from a copy of the kit's platform, and every step uses that copy. The
 grid has M1 and M2 rails, M5 vertical straps, M6 straps only every 20 um, and
 M7 vertical straps on the 20 um pitch of the chip's feed points, where the
 supply pins are. The macros block M1 to M4, so they are fed from their M4
-pins by the M5 straps above them. The pass-through wires run on M4 (between
-the macro rows) and M6, across the full width.
+pins by the M5 straps above them. The pass-through wires run on M4 and M6
+between the macro rows, across the full width.
 
 Size
 ----

@@ -47,6 +47,23 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 # (DPL-0008), so it is off.
 export ENABLE_DPO = 0
 
+# TIMING CORNERS
+# Repair sees the slow corner for setup and the fast one for hold, as sign-off does. The SRAMs have one view,
+# which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# Timing repair waits for cts_post.tcl, which first hangs the SRAMs on the register tree and reads the SDC
+# again, so that the port budgets count from the built tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/pme_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -207,7 +207,8 @@ foreach band [list $west_band $east_band] {
 
 # PIN SLOTS
 # A pin takes every second track of its layer. Slots keep 1 um clear of the strap pairs of the power grid on
-# their own layer, and M4 slots keep to the height between the macro rows, because the SRAMs block M1 to M4.
+# their own layer. West and east slots keep to the height between the macro rows on M4 and M6 alike. The
+# SRAMs block M1 to M4, so over a macro row M6 is the only horizontal layer, and the lanes need all of it.
 proc tracks {layer_name low high} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -298,7 +299,7 @@ foreach span $macro_spans {
   lappend [lindex $span 2]_spans [lrange $span 0 1]
 }
 
-set m6_side [clear_of [tracks M6 [expr {$core_ly + 0.5}] [expr {$core_uy - 0.5}]] $m6_straps 1.0]
+set m6_side [clear_of [tracks M6 [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]] $m6_straps 1.0]
 set m4_side [tracks M4 [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]]
 set m7_edge [clear_of [tracks M7 [expr {$core_lx + 0.5}] [expr {$core_ux - 0.5}]] $m7_straps 1.0]
 set m5_edge [clear_of [tracks M5 [expr {$core_lx + 0.5}] [expr {$core_ux - 0.5}]] $m5_straps 1.0]
@@ -351,10 +352,13 @@ proc place_edge {names slots edge} {
 }
 
 # WEST AND EAST PINS
-# Bit i of each direction takes the same slot on both edges, so that its run crosses the block straight.
-set m4_count [expr {1152 - 780}]
+# Bit i of each direction takes the same slot on both edges, so that its run crosses the block straight. The
+# two layers are filled to the same share of their slots.
+set m6_count [expr {round(1152.0 * [llength $m6_side] / ([llength $m6_side] + [llength $m4_side]))}]
+set m4_count [expr {1152 - $m6_count}]
+puts "floorplan: pass-through pins on $m6_count of [llength $m6_side] M6 and $m4_count of [llength $m4_side] M4 slots"
 set side_slots [lsort -real -index 0 [concat \
-  [tagged [spread $m6_side 780 "M6 on the west and east edges"] M6] \
+  [tagged [spread $m6_side $m6_count "M6 on the west and east edges"] M6] \
   [tagged [spread $m4_side $m4_count "M4 between the macro rows"] M4]]]
 set west {}
 set east {}

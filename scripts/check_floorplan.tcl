@@ -123,7 +123,7 @@ foreach {group lx ux} [list pass_through_west $core_lx [expr {$core_lx + $band_w
 }
 
 # PINS
-# Each port pattern names its edge and layers. M4 pins must lie between the macro rows.
+# Each port pattern names its edge and layers. West and east pins must lie between the macro rows.
 set south_top $core_ly
 set north_bottom $core_uy
 foreach inst [$block getInsts] {
@@ -165,8 +165,8 @@ foreach bterm [$block getBTerms] {
   }
   if {($edge ne "any" && $side ne $edge) || $layer ni $layers || $side eq "inside"} {
     lappend wrong "$name ($side, $layer)"
-  } elseif {$layer eq "M4" && ($y < $south_top || $y > $north_bottom)} {
-    lappend wrong "$name (M4 over a macro row)"
+  } elseif {$side in {west east} && ($y < $south_top || $y > $north_bottom)} {
+    lappend wrong "$name ($layer beside a macro row)"
   }
   if {[regexp {^lane(\d)_} $name -> lane]} {
     dict lappend lane_spans $lane $x

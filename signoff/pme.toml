@@ -1,4 +1,4 @@
-include = "signoff/pme.limits.toml"
+include = ["signoff/pme.limits.toml", "signoff/pme.sources.toml"]
 design = "design.json"
 
 [files]
@@ -28,3 +28,9 @@ sdc = ["constraints/pme_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pme_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL declares the scan ports with scan_out tied low; the flow swaps every flop for its scan twin after synthesis and stitches the chains after placement and again by clock leaf after the tree."

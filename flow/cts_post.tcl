@@ -1,0 +1,71 @@
+# SRAM CLOCK PINS
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the leaf net of the nearest register that
+# shared its clock before the tree. Hung on the leaf directly, a pin 25 um away took the leaf's slew to 167 ps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set by_macro [dict create]
+foreach entry $::sram_clock_pins {
+  dict lappend by_macro [[lindex $entry 0] getInst] $entry
+}
+set index 0
+dict for {macro entries} $by_macro {
+  lassign [lindex $entries 0] iterm net_name registers
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    utl::error FLW 833 "cts_post: [$macro getName] has no clock pin shape"
+  }
+
+  set nearest ""
+  set best 0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+  }
+  set leaf [expr {$nearest eq "" ? [$block findNet $net_name] : [[$nearest findITerm CLK] getNet]}]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 832 "cts_post: no clock net left for [$macro getName]"
+  }
+
+  set box [$macro getBBox]
+  set outside [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2 * $dbu : round(0.5 * $dbu)}]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation [expr {$pin_x + $outside}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "cts_post: %s on %s through sram_clock_buffer_%d, %.1f um from the register" [$macro getName] \
+    [$leaf getName] $index [expr {double($best) / $dbu}]]
+  incr index
+}
+global_connect
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan_reorder.tcl
+
+# PORT BUDGETS
+# The SDC's port delays count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_min_period
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

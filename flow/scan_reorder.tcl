@@ -1,0 +1,188 @@
+# Each chain keeps its flops but is reordered by clock-tree leaf. Neighbours in a chain then share a leaf net,
+# and the leaves follow each other from the latest clock arrival to the earliest, so that every shift path
+# that crosses leaves gains hold margin from the skew instead of losing it. Stitched by location alone, the
+# derated skew between leaves gave about 4,000 hold misses on SI at the fast corner. The leaves of a chain lie
+# in its own vertical strip, so the extra wire runs mostly on the vertical layers.
+set block [ord::get_db_block]
+set listing_file $::env(RESULTS_DIR)/scan_chains.tsv
+
+proc tied_input {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_port {inst port depth} {
+  set output [$inst findITerm Y]
+  if {$depth == 0 || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  if {[lsearch -exact [$net getBTerms] $port] >= 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set next [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$next getMaster] getName]] && [drives_port $next $port [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# CHAINS AS STITCHED
+# Each chain is traced from its scan_in port, through any buffers that repair put on the shift path.
+proc shift_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[shift_loads $output [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set chains [dict create]
+set chain 0
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set net [$port getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set next [shift_loads $net 4]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1 || [llength $flops] > 30000} {
+      utl::error FLW 851 "scan_reorder: chain $chain forks or loops after [llength $flops] flops"
+    }
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  dict set chains $chain flops $flops
+  dict set chains $chain clock [expr {$chain < 14 ? "clk_core" : "clk_fab"}]
+  incr chain
+}
+
+# CLOCK ARRIVALS
+set arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+
+# REORDER AND RESTITCH
+set listing "chain\tclock\tposition\tinstance\n"
+set crossings_before 0
+set crossings_after 0
+dict for {chain entry} $chains {
+  set flops [dict get $entry flops]
+  set clock [dict get $entry clock]
+
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum 0.0
+    foreach member $members {
+      set key "[string map {\\ {}} [$member getName]]/CLK"
+      if {![dict exists $arrivals $key]} {
+        utl::error FLW 853 "scan_reorder: no clock arrival at $key"
+      }
+      set sum [expr {$sum + [dict get $arrivals $key]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $leaf $members]
+  }
+  set order {}
+  foreach group [lsort -real -decreasing -index 0 $keyed] {
+    lappend order {*}[lindex $group 2]
+  }
+  if {[tied_input [lindex $order end]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+
+  foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+      incr crossings_before
+    }
+  }
+  foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+      incr crossings_after
+    }
+  }
+
+  # The chain's input is the net on the first flop's SI, and its output the load that the last QN drives
+  # toward scan_out.
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set tail_net [[[lindex $flops end] findITerm QN] getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_load ""
+  foreach bterm [$tail_net getBTerms] {
+    if {$bterm eq $port} {
+      set port_load $bterm
+    }
+  }
+  foreach iterm [$tail_net getITerms] {
+    if {$port_load eq "" && [$iterm isInputSignal] && [drives_port [$iterm getInst] $port 4]} {
+      set port_load $iterm
+    }
+  }
+  if {$port_load eq ""} {
+    utl::error FLW 852 "scan_reorder: chain $chain does not reach scan_out\[$chain\] from its last flop"
+  }
+
+  set previous $head
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    append listing "$chain\t$clock\t$position\t[$inst getName]\n"
+    incr position
+  }
+  $port_load disconnect
+  $port_load connect $previous
+}
+set channel [open $listing_file w]
+puts -nonewline $channel $listing
+close $channel
+puts "scan_reorder: [dict size $chains] chains, leaf changes along the chains from $crossings_before to $crossings_after"
+
+# BUFFERS LEFT WITHOUT LOADS
+# Repair after placement may have buffered a long SI connection, which the restitch has bypassed.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "scan_reorder: $removed buffers without loads removed"
