@@ -46,7 +46,8 @@ cts: place
 	$(ORFS) cts
 
 route: cts
-	$(ORFS) route
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: route
 	$(ORFS) finish
@@ -81,7 +82,7 @@ model:
 	$(MAKE) -C model all
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early

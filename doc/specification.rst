@@ -364,3 +364,32 @@ at 18, and in none at 19, 20 and 24. Its count of full cycles is a lower
 bound inferred from broadcasts and retirements, so we keep one entry above
 the smallest clean depth and set ``COMMIT_DEPTH`` to 20. The entry above 17
 also absorbs credit waits and jitter in the commit times.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9999063. Later RTL changes need a reason from a
+report, a review or a failing test. At that commit synthesis gives 101,254
+cells, and the floorplan, after every flop has become its scan twin, holds
+15,592 um2 of standard cells (taps left out) and 3,357 um2 of macros. At 52%
+utilization and 1.6 to 1 that gives the outline below, which is fixed from
+now on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 241.218
+     - 150.930
+     - 36,407.0
+   * - Die (2.16 um margin)
+     - 245.538
+     - 155.250
+     - 38,119.8
+
+The core's aspect ratio is 1.598 and its utilization 52.05%. The die's
+aspect ratio is 1.582, because the margin is the same on all four sides.

@@ -67,3 +67,10 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+# The first routed pass keeps what global routing leaves over after three extra iterations (each took
+# 2.5 minutes) and stops detailed routing after four, so that every class of violation is seen once.
+# Repair after global routing waits for a floorplan that routes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 4
