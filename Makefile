@@ -91,8 +91,14 @@ ci:
 	$(MAKE) --no-print-directory -j 2 function early
 	$(MAKE) --no-print-directory check_floorplan
 
-signoff: gds
-	$(SIGNOFF)
+# The project's own checks run after sign-off's, every one of them, and any failure fails the target.
+OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_faults
+
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # LAYOUT PICTURE
 PICTURE_STAGE ?= 3_place

@@ -159,6 +159,9 @@ dict for {chain entry} $chains {
   $port_load disconnect
   $port_load connect $previous
 }
+if {![file exists $::env(RESULTS_DIR)/scan_chains_place.tsv]} {
+  file copy $listing_file $::env(RESULTS_DIR)/scan_chains_place.tsv
+}
 set channel [open $listing_file w]
 puts -nonewline $channel $listing
 close $channel

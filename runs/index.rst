@@ -42,4 +42,31 @@ standard-cell, tap and macro area over the core.
      - not run
      - 54.3% of 36,407 um2
 
+   * - :doc:`congestion_second` (third placement, 9a9f4fc)
+     - detailed placement
+     - +35.6 / +110.3
+     - 0
+     - +2.6 (ideal clocks)
+     - not measured (GRT-0229)
+     - not run
+     - 54.2% of 36,407 um2
+
+   * - :doc:`clock_tree_first`
+     - clock tree and repair
+     - met at both clocks (placement parasitics)
+     - 0
+     - +8.2 at FF
+     - 163,577 at stock reserves
+     - not run
+     - 57.6% of 36,407 um2
+
+   * - :doc:`congestion_second` (flow global route)
+     - global route
+     - -257.8 (global-route parasitics)
+     - -8,105
+     - -111.8
+     - 54,056 (M2 16,149, M4 28,645, M6 8,858)
+     - not run
+     - 57.6% of 36,407 um2
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`.

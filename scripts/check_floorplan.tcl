@@ -1,7 +1,9 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 set results $project/build/flow/results/asap7/pme/base
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
-set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$results/scan_chains.tsv"}]
+# After the clock tree the chains are restitched, and the placement's listing is kept beside the new one.
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) :
+  [file exists $results/scan_chains_place.tsv] ? "$results/scan_chains_place.tsv" : "$results/scan_chains.tsv"}]
 read_db $database
 
 set block [ord::get_db_block]

@@ -74,7 +74,7 @@ def rtl_sources(args, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Four-state simulation: no control output unknown after reset.")
     parser.add_argument("netlist", nargs="?", default=os.path.join(RESULTS, "6_final.v"))
     parser.add_argument("--only", choices=("rtl", "gate"), help="run one of the two")
     parser.add_argument("--design", default=os.path.join(PROJECT, "design.json"))

@@ -779,7 +779,7 @@ def found_length(chain, pattern, sample_runs, cycles, minimum_bits=32):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the gate netlist.")
     parser.add_argument("netlist", nargs="?", default=os.path.join(RESULTS, "6_final.v"))
     parser.add_argument("--chains", default=os.path.join(RESULTS, "scan_chains.tsv"), help="chain listing")
     parser.add_argument("--liberty", default=os.path.join(PROJECT, "build/platform/asap7/lib/NLDM"), help="Liberty folder")

@@ -31,7 +31,7 @@ def pin_net(text, span, pin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Writes a copy of a netlist with one scan chain broken.")
     parser.add_argument("mode", choices=sorted(DEFAULTS))
     parser.add_argument("netlist")
     parser.add_argument("listing")
