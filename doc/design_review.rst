@@ -130,8 +130,10 @@ R10 come from the first review and S1 to S5 from the second.
      - The pass-through's M4 budget counted tracks over the macros, which
        block M4.
      - medium
-     - M4 pins only between the macro rows, the rest on M6. The floorplan
-       script checks both layers' slots.
-     - floorplan check in CI (372 M4 pins in 89 um between the rows, 780
-       M6 pins, each edge). Global route still finds M4 at 88% and M6 at 88%
-       of their tracks, an open item of the routing work
+     - Every west and east pin between the macro rows, on M4 and M6 filled
+       to the same share of their slots. The floorplan script checks both
+       layers' slots.
+     - floorplan check in CI (every west and east pin between the rows,
+       692 on M4 and 460 on M6, each edge). Global route of the clock-tree
+       database still overflows by 54,056 over the macro rows and beside the
+       east band, an open item of the routing work

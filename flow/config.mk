@@ -69,8 +69,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # The first routed pass keeps what global routing leaves over after three extra iterations (each took
-# 2.5 minutes) and stops detailed routing after four, so that every class of violation is seen once.
-# Repair after global routing waits for a floorplan that routes.
+# 2.5 minutes) and stops detailed routing after its 1st iteration (the 0th left 405,807 violations in 48
+# minutes on 14 threads), so that every class of violation is seen once within a session. Repair after
+# global routing waits for a floorplan that routes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_END_ITERATION = 1
