@@ -19,24 +19,6 @@ proc tied_input {inst} {
   return 0
 }
 
-proc drives_port {inst port depth} {
-  set output [$inst findITerm Y]
-  if {$depth == 0 || $output eq "NULL" || [$output getNet] eq "NULL"} {
-    return 0
-  }
-  set net [$output getNet]
-  if {[lsearch -exact [$net getBTerms] $port] >= 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    set next [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$next getMaster] getName]] && [drives_port $next $port [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # CHAINS AS STITCHED
 # Each chain is traced from its scan_in port, through any buffers that repair put on the shift path.
 proc shift_loads {net depth} {
@@ -126,24 +108,30 @@ dict for {chain entry} $chains {
     }
   }
 
-  # The chain's input is the net on the first flop's SI, and its output the load that the last QN drives
-  # toward scan_out.
+  # The chain's input is the net on the first flop's SI. Its output is the buffer that drives scan_out, or
+  # the port itself. Repair may have put a buffer between the last QN and that buffer which also feeds
+  # functional loads, so only the port's own driver moves.
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  set tail_net [[[lindex $flops end] findITerm QN] getNet]
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_load ""
-  foreach bterm [$tail_net getBTerms] {
-    if {$bterm eq $port} {
-      set port_load $bterm
+  set port_net [$port getNet]
+  set port_load $port
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_load [[$iterm getInst] findITerm A]
     }
   }
-  foreach iterm [$tail_net getITerms] {
-    if {$port_load eq "" && [$iterm isInputSignal] && [drives_port [$iterm getInst] $port 4]} {
-      set port_load $iterm
-    }
+  if {[$port_load getNet] eq "NULL"} {
+    utl::error FLW 852 "scan_reorder: scan_out\[$chain\] has no driver"
   }
-  if {$port_load eq ""} {
-    utl::error FLW 852 "scan_reorder: chain $chain does not reach scan_out\[$chain\] from its last flop"
+
+  # Every other load of the chain's QN nets must stay where it is.
+  set functional_before {}
+  foreach inst $flops {
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SI" && $iterm ne $port_load} {
+        lappend functional_before [list [$inst getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
   }
 
   set previous $head
@@ -158,6 +146,18 @@ dict for {chain entry} $chains {
   }
   $port_load disconnect
   $port_load connect $previous
+
+  set functional_after {}
+  foreach inst $flops {
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SI" && $iterm ne $port_load} {
+        lappend functional_after [list [$inst getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[lsort $functional_before] ne [lsort $functional_after]} {
+    utl::error FLW 854 "scan_reorder: chain $chain moved a functional load of its flops"
+  }
 }
 if {![file exists $::env(RESULTS_DIR)/scan_chains_place.tsv]} {
   file copy $listing_file $::env(RESULTS_DIR)/scan_chains_place.tsv

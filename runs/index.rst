@@ -69,4 +69,14 @@ standard-cell, tap and macro area over the core.
      - not run
      - 57.6% of 36,407 um2
 
-Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`.
+   * - :doc:`first_route`
+     - detailed route (2 iterations), GDS
+     - see sign-off run
+     - see sign-off run
+     - see sign-off run
+     - 54,056 at global route
+     - 278,462 (router's check)
+     - 57.6% of 36,407 um2
+
+Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
+:doc:`clock_tree_first`.

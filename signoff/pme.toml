@@ -34,3 +34,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The RTL declares the scan ports with scan_out tied low; the flow swaps every flop for its scan twin after synthesis and stitches the chains after placement and again by clock leaf after the tree."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.reset_out_n", "u_core_reset.stage"]
+modes = ["func"]
+reason = "rst_core_n asserts asynchronously and is released through the two-flop synchronizer of reset_sync on clk_core."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset.reset_out_n", "u_fab_reset.stage"]
+modes = ["func"]
+reason = "rst_fab_n asserts asynchronously and is released through the two-flop synchronizer of reset_sync on clk_fab."
