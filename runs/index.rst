@@ -78,5 +78,14 @@ standard-cell, tap and macro area over the core.
      - 278,462 (router's check)
      - 57.6% of 36,407 um2
 
+   * - :doc:`signoff_first`
+     - full sign-off run on the GDS
+     - -425.5 at SS (extracted)
+     - see record
+     - -105.9 at FF
+     - 54,056 at global route
+     - 278,462 markers, 17 deck rules, 1,921 shorts
+     - 57.6% of 36,407 um2
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`.
