@@ -48,3 +48,8 @@ from = ["rst_fab_n"]
 to = ["u_fab_reset.reset_out_n", "u_fab_reset.stage"]
 modes = ["func"]
 reason = "rst_fab_n asserts asynchronously and is released through the two-flop synchronizer of reset_sync on clk_fab."
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_cpl_data[34]", "cmd_cpl_data[35]", "cmd_cpl_data[36]", "cmd_cpl_data[37]", "cmd_cpl_data[38]", "cmd_cpl_data[39]", "cmd_cpl_data[55]", "copy_req_data[56]"]
+reason = "Bits 39:34 of the completion word and bit 56 of the copy request are 0 by their formats, and status codes run from 0 to 7, so bit 55 of the completion word, the status field's top bit, is always 0."
