@@ -57,8 +57,9 @@ activity to read. The script now moves only the driver of ``scan_out`` and
 stops (FLW-854) if any other load of a chain's QN nets moved. Run on the
 placed database it keeps ``wire26805`` on ``m2h_out[572]``. The two
 configuration misses (constant outputs, reset crossings) are answered in
-``signoff/pme.toml``. None of the three fixes has been through a new layout
-or sign-off run yet.
+``signoff/pme.toml``, and ``--only structure,crossings`` on the same layout
+then passed both (7 of 7 and 4 of 4 items). The restitch fix has not been
+through a new layout yet.
 
 Worst paths:
 
