@@ -96,7 +96,7 @@ OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_rep
 
 signoff: handoff
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) -j 12 --record || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -9,7 +9,9 @@ stopped after two iterations. It was not a clean-checkout build, and the
 flow's final report step was stopped once the final database, netlist and
 SPEF had been written, to leave time for the run. The RTL of the freeze
 commit differs from the synthesised one by two casts, which the ``rtl``
-check compares. The run took about 70 minutes.
+check compares. The run took 90 minutes on 12 cores, and its verdict was SIGNOFF FAIL (15
+checks passed, 13 failed). Its figures are in ``runs/signoff.csv``, which
+``--record`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,12 @@ check compares. The run took about 70 minutes.
    * - slack
      - fail: setup -425.5 ps at SS (850 endpoints), outputs -267.7 ps (635),
        hold -105.9 ps at FF (1,306)
+   * - clocks
+     - fail: clock-pin slew 451 ps at TT (4,726 pins over 60 ps), port
+       registers up to 106 ps from the mean on clk_core (7 over) and 60 ps on
+       clk_fab (132 over)
+   * - sdc, constrained, exceptions, goals
+     - pass
    * - electrical
      - fail: 11,473 pins over slew at SS, 115 over capacitance
    * - antenna
