@@ -42,6 +42,8 @@ export GRID_M7_PITCH = 20.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The pass-through registers are placed in their bands before global placement and released after it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 # The detailed placement optimizer ignores regions and moved 125 pass-through registers out of their band
 # (DPL-0008), so it is off.
@@ -68,10 +70,8 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
-# The first routed pass keeps what global routing leaves over after three extra iterations (each took
-# 2.5 minutes) and stops detailed routing after its 1st iteration (the 0th left 405,807 violations in 48
-# minutes on 14 threads), so that every class of violation is seen once within a session. Repair after
-# global routing waits for a floorplan that routes.
+# Global routing keeps what is left after three extra iterations. Detailed routing stops after 30, so that
+# a run that does not converge still ends within a working day. Repair after global routing is not run yet.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 30

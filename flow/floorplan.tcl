@@ -154,7 +154,7 @@ foreach inst [concat $tables $dirty $info] {
 
 # PASS-THROUGH BANDS
 # Each band takes the first stage of the direction that enters there and the second stage of the one that
-# leaves. The registers are recorded here as a group and moved into their band after global placement.
+# leaves. The registers are recorded here as a group, and bands.tcl places them before global placement.
 proc reaches {iterm way depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -303,8 +303,10 @@ set m6_side [clear_of [tracks M6 [expr {$south_top + 1.0}] [expr {$north_bottom 
 set m4_side [tracks M4 [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]]
 set m7_edge [clear_of [tracks M7 [expr {$core_lx + 0.5}] [expr {$core_ux - 0.5}]] $m7_straps 1.0]
 set m5_edge [clear_of [tracks M5 [expr {$core_lx + 0.5}] [expr {$core_ux - 0.5}]] $m5_straps 1.0]
-set south_slots [lsort -real -index 0 [concat [tagged $m7_edge M7] [tagged [outside $m5_edge $south_spans] M5]]]
-set north_slots [lsort -real -index 0 [concat [tagged $m7_edge M7] [tagged [outside $m5_edge $north_spans] M5]]]
+# South and north pins keep clear of the macros on both layers. A pin behind a macro reached its logic along
+# the 2.16 um margin, whose few horizontal tracks overflowed most of all in the first routed pass.
+set south_slots [lsort -real -index 0 [concat [tagged [outside $m7_edge $south_spans] M7] [tagged [outside $m5_edge $south_spans] M5]]]
+set north_slots [lsort -real -index 0 [concat [tagged [outside $m7_edge $north_spans] M7] [tagged [outside $m5_edge $north_spans] M5]]]
 
 # PORT ORDER
 proc bits {pattern} {
