@@ -18,7 +18,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)'
 RESULTS = $(WORK_HOME)/results/asap7/pme/base
 
-.PHONY: platform synth floorplan global_place place place_report cts route gds check_floorplan clean_flow
+.PHONY: platform synth floorplan place place_report cts route gds check_floorplan clean_flow
 
 platform: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -31,9 +31,6 @@ synth: platform
 
 floorplan: synth
 	$(ORFS) floorplan
-
-global_place: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place: floorplan
 	$(ORFS) place
@@ -87,13 +84,14 @@ model:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
-early: global_place
-	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-# CI stops at global placement and skips the flow's metric reports, which took a third of its time.
+# CI skips the flow's metric reports. It places in full, since the floorplan check judges the macro halos,
+# which only legalization keeps.
 ci:
 	$(MAKE) --no-print-directory -j 2 function early SKIP_REPORT_METRICS=1
-	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check_floorplan
 
 # The project's own checks run after sign-off's, every one of them, and any failure fails the target.
 OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_faults
