@@ -87,5 +87,14 @@ standard-cell, tap and macro area over the core.
      - 278,462 markers, 17 deck rules, 1,921 shorts
      - 57.6% of 36,407 um2
 
+   * - :doc:`congestion_third` (Trial B, commit 4164473)
+     - global route
+     - -25.0 (global-route parasitics)
+     - -218
+     - -23.0
+     - 2,721 (M2 1,406, M4 909, M6 404)
+     - not run
+     - 20,294 um2, 56% (flow's figure after the tree)
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`.
