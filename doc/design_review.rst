@@ -135,5 +135,7 @@ R10 come from the first review and S1 to S5 from the second.
        layers' slots.
      - floorplan check in CI (every west and east pin between the rows,
        692 on M4 and 460 on M6, each edge). Global route of the clock-tree
-       database still overflows by 54,056 over the macro rows and beside the
-       east band, an open item of the routing work
+       database overflowed by 54,056 until the band registers were placed
+       before global placement and the south and north pins kept clear of
+       the macros; then 2,721, beside the bands (record "Global routing
+       after the band and pin changes")

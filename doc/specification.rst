@@ -317,7 +317,9 @@ and the pass-through crosses from west to east and back.
 - West and east: bands of about 10 um for the pass-through registers, 1,152 to
   a band. The first stage of each direction sits at its input edge and the
   second at its output edge, so the full-width run lies between the stages,
-  with a buffer after each first stage.
+  with a buffer after each first stage. Each register is placed in its band
+  at its pin's height before global placement and held there, so that the
+  placer buffers the crossing nets from their real ends.
 
 Pins
 ~~~~
@@ -330,7 +332,9 @@ channel) and the north dirty SRAMs (33.6 um plus channel), on M4 and M6. At
 two tracks a pin (0.096 um on M4, 0.128 um on M6, clear of the M6 straps) the
 89 um between the rows give 910 M4 and 605 M6 slots. Both layers are filled
 to the same share, 692 pins on M4 and 460 on M6, and the floorplan script
-checks that both fit. North and south pins are on M5 and M7.
+checks that both fit. North and south pins are on M5 and M7, and never
+behind a macro, whose row leaves such a pin only the 2.16 um margin to reach
+its logic along.
 
 A first placement with 780 M6 pins spread over the full height overflowed
 global routing over both macro rows, where those wires took a third of M6
