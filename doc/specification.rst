@@ -319,7 +319,8 @@ and the pass-through crosses from west to east and back.
   second at its output edge, so the full-width run lies between the stages,
   with a buffer after each first stage. Each register is placed in its band
   at its pin's height before global placement and held there, so that the
-  placer buffers the crossing nets from their real ends.
+  placer buffers the crossing nets from their real ends. Soft blockages keep
+  other logic out of the bands.
 
 Pins
 ~~~~

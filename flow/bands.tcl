@@ -151,3 +151,12 @@ foreach {name low} [list pass_through_west [$core xMin] pass_through_east [expr 
   }
   puts "bands: $placed registers placed in $name"
 }
+
+# BAND BLOCKAGES
+# Soft blockages keep other logic out of the bands in global placement, so that the crossing nets reach
+# their registers through cells of ordinary density. Filled to the placer's density, the bands and the
+# strips beside them overflowed global routing (2,713 of 2,721 overflows there).
+foreach low [list [$core xMin] [expr {[$core xMax] - round($band_width * $dbu)}]] {
+  create_blockage -region [list [expr {$low / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {($low + round($band_width * $dbu)) / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] -soft
+}

@@ -64,6 +64,12 @@ then the project's own global route (three extra iterations, four threads).
      - -25.0 / -218
      - -23.0
      - 6,739
+   * - Trial C: Trial B with soft blockages over the bands (kept)
+     - 123 (87 / 17 / 19)
+     - 1,628,261
+     - -27.4 / -381
+     - -25.2
+     - 7,700
 
 Timing is at SS with global-route parasitics, hold at FF.
 
@@ -79,5 +85,12 @@ Trial B's overflow sits in the 10 um columns beside the bands (x = 10 to
 20 um and 220 to 230 um, up to 380 a bin), where the crossing nets enter
 the bands and the placer filled the bands and their edges to its density.
 The south and north rows are clear. Trial A, whose bands held only their
-registers and port buffers, had at most 27 a bin there. A third trial adds
-soft blockages over the bands to Trial B.
+registers and port buffers, had at most 27 a bin there. Trial C adds soft
+blockages over the bands to Trial B, so that the placer keeps other logic
+out of them. Its overflow fell to 123 with no bin over 10, and the wire to
+1,628,261 um, 35% under the first pass. Trial C's settings are kept.
+
+Hold after the tree stays the weak point: 4,712 to 5,610 endpoints missed
+hold at FF before repair in these trials, which took 6,739 to 7,700 buffers,
+and hold at global route is still 16 to 25 ps short. Repair after routing
+is the next step.

@@ -96,5 +96,14 @@ standard-cell, tap and macro area over the core.
      - not run
      - 20,294 um2, 56% (flow's figure after the tree)
 
+   * - :doc:`congestion_third` (Trial C)
+     - global route
+     - -27.4 (global-route parasitics)
+     - -381
+     - -25.2
+     - 123 (M2 87, M4 17, M6 19)
+     - not run
+     - 20,312 um2, 56% (flow's figure after the tree)
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`.
