@@ -87,7 +87,7 @@ the bands and the placer filled the bands and their edges to its density.
 The south and north rows are clear. Trial A, whose bands held only their
 registers and port buffers, had at most 27 a bin there. Trial C adds soft
 blockages over the bands to Trial B, so that the placer keeps other logic
-out of them. Its overflow fell to 123 with no bin over 10, and the wire to
+out of them. Its overflow fell to 123, at most 29 in a 10 um bin, and the wire to
 1,628,261 um, 35% under the first pass. Trial C's settings are kept.
 
 Hold after the tree stays the weak point: 4,712 to 5,610 endpoints missed
