@@ -105,5 +105,14 @@ standard-cell, tap and macro area over the core.
      - not run
      - 20,312 um2, 56% (flow's figure after the tree)
 
+   * - :doc:`signoff_clean_attempts` (clean checkout, 4164473)
+     - detailed route, stopped in the 1st iteration
+     - -19.1 (global-route parasitics)
+     - -594
+     - -16.0
+     - 2,040 (M2 1,064, M4 643, M6 329)
+     - 128,927 after the 0th iteration (router's check)
+     - not measured
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`.
