@@ -94,3 +94,29 @@ Hold after the tree stays the weak point: 4,712 to 5,610 endpoints missed
 hold at FF before repair in these trials, which took 6,739 to 7,700 buffers,
 and hold at global route is still 16 to 25 ps short. Repair after routing
 is the next step.
+
+Detailed routing of Trial C
+---------------------------
+
+Trial C's global route went on through detailed routing with the committed
+settings (30 iterations at most) on 14 threads. It converged to no violation
+in the 12th iteration, in 67 minutes with pin access, at a peak of 20 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 69738.     (0th iteration, 18.5 min)
+   [INFO DRT-0199]   Number of violations = 18849.     (1st, 17.8 min)
+   [INFO DRT-0199]   Number of violations = 17088.     (2nd, 17.4 min)
+   [INFO DRT-0199]   Number of violations = 1075.      (3rd, 7.9 min)
+   [INFO DRT-0199]   Number of violations = 142.       (4th, 1.9 min)
+   [INFO DRT-0199]   Number of violations = 45.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1416379 um.
+   Total number of vias = 1515141.
+
+The first pass had 278,462 violations after two iterations of 41 minutes
+each. The picture ``layout_5_3_fillcell.png`` shows this routed block.
+Extracted with the platform's rules, it misses setup by 42.4 ps at SS
+(66 endpoints, -1,488.8 ps in all) and hold by 32.8 ps at FF, with 171
+slew misses, before any repair after routing.

@@ -32,3 +32,5 @@ overflow left in, the router's violations fell by a third in its 1st
 iteration, and each iteration takes about 40 minutes. The next pass needs a
 floorplan that routes globally without overflow, as the congestion record
 says.
+
+The picture ``layout_6_final.png`` shows this route.

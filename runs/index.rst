@@ -114,5 +114,14 @@ standard-cell, tap and macro area over the core.
      - 128,927 after the 0th iteration (router's check)
      - not measured
 
+   * - :doc:`congestion_third` (Trial C, detailed route)
+     - detailed route, converged in 12 iterations
+     - -42.4 at SS (platform extraction, before repair)
+     - -1,489
+     - -32.8 at FF
+     - 123 at global route
+     - 0 (router's check); deck not run
+     - not measured
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`.
