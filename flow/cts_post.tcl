@@ -1,9 +1,12 @@
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the leaf net of the nearest register that
-# shared its clock before the tree. Hung on the leaf directly, a pin 25 um away took the leaf's slew to 167 ps.
+# Each SRAM gets a BUFx12f of its own beside its clock pins, fed from the leaf net of the nearest register that
+# shared its clock before the tree. Registers on a delay chain, which balances the tree's branches, are passed
+# over, since an SRAM hung there was clocked 120 ps early. Behind a BUFx4f the SRAMs were clocked up to 96 ps
+# after the registers' mean (333 against 238 ps at SS) with 150 ps of slew. Hung on the leaf directly, a pin
+# 25 um away took the leaf's slew to 167 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set by_macro [dict create]
 foreach entry $::sram_clock_pins {
   dict lappend by_macro [[lindex $entry 0] getInst] $entry
@@ -19,6 +22,10 @@ dict for {macro entries} $by_macro {
   set nearest ""
   set best 0
   foreach register $registers {
+    set clock_net [[$register findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [string match delaynet* [$clock_net getName]]} {
+      continue
+    }
     lassign [$register getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
