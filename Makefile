@@ -52,6 +52,13 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# Repair after routing, from extracted parasitics, writing 5_4_eco.odb beside the routed database. It is not yet
+# part of route, since its first run has not reached its detailed routing.
+.PHONY: eco
+
+eco:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # HAND-OFF VIEWS
 # Timing views are written one corner a session.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
