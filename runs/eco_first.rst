@@ -32,7 +32,7 @@ of the 10 ps margin but met. Legalization moved cells by 3,371 um in all,
 
 The incremental global route that follows (``global_route
 -end_incremental``) was still maze-routing the changed nets, on one thread,
-18 minutes later, when these results were written down.
+38 minutes later, when these results were written down.
 In a session of its own the router has no global routes of the untouched
 nets, which may be why. So the stage has not yet produced a routed
 database, its slack after routing is not measured, and it is not part of
