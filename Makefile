@@ -18,7 +18,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)'
 RESULTS = $(WORK_HOME)/results/asap7/pme/base
 
-.PHONY: platform synth floorplan place place_report cts route gds check_floorplan clean_flow
+.PHONY: platform synth floorplan global_place place place_report cts route gds check_floorplan clean_flow
 
 platform: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -32,6 +32,9 @@ synth: platform
 floorplan: synth
 	$(ORFS) floorplan
 
+global_place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
 place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory place_report
@@ -41,6 +44,14 @@ place_report:
 
 check_floorplan:
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a row planted in a macro halo.
+check_floorplan_fault:
+	mkdir -p $(FAULT_DIR)
+	FAULT_IN=$(RESULTS)/3_3_place_gp.odb FAULT_OUT=$(FAULT_DIR)/halo_row.odb openroad -exit -no_init tests/cases/halo_row.tcl
+	! CHECK_STAGE=global_place CHECK_ODB=$(FAULT_DIR)/halo_row.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(FAULT_DIR)/check_floorplan.log
+	grep 'FAIL: no row in a macro halo' $(FAULT_DIR)/check_floorplan.log
 
 cts: place
 	$(ORFS) cts
@@ -91,14 +102,15 @@ model:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
-early: place
-	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+early: global_place
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# CI skips the flow's metric reports. It places in full, since the floorplan check judges the macro halos,
-# which only legalization keeps.
+# CI stops at global placement and skips the flow's metric reports. The floorplan check then holds the rows
+# to the macro halos, and leaves the cells to make check_floorplan on the legal placement.
 ci:
 	$(MAKE) --no-print-directory -j 2 function early SKIP_REPORT_METRICS=1
-	$(MAKE) --no-print-directory check_floorplan
+	CHECK_STAGE=global_place CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check_floorplan_fault
 
 # The project's own checks run after sign-off's, every one of them, and any failure fails the target.
 OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_faults
@@ -128,7 +140,7 @@ CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 FAULT_DIR ?= $(BUILD_DIR)/faults
 OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: check_vt check_outline check_layers clock_report check_faults
+.PHONY: check_vt check_outline check_layers clock_report check_faults check_floorplan_fault
 
 check_vt:
 	VT_ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
@@ -161,6 +173,7 @@ check_faults:
 	grep -q '^chain 14 .*FAIL' $(FAULT_DIR)/scan_shift.log
 	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --only gate --define FOUR_STATE_UNDRIVEN --work $(FAULT_DIR)/four_state > $(FAULT_DIR)/four_state.log
 	grep -q 'inv_valid is z' $(FAULT_DIR)/four_state.log
+	$(MAKE) --no-print-directory check_floorplan_fault
 
 # GATE-LEVEL SIMULATION
 SCAN_NETLIST ?= $(RESULTS)/6_final.v

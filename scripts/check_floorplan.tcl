@@ -85,7 +85,8 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUTS
-# No standard cell may enter a macro's halo, which is the row cut of the tap cell step.
+# No row, and so no legal cell, may enter a macro's halo, which is the row cut of the tap cell step. Cells
+# are held to the halo too once placement is legal; global placement (CHECK_STAGE = global_place) is not.
 set halo_x [expr {[setting MACRO_ROWS_HALO_X] - 0.01}]
 set halo_y [expr {[setting MACRO_ROWS_HALO_Y] - 0.01}]
 set keep_outs {}
@@ -96,20 +97,42 @@ foreach inst [$block getInsts] {
       [expr {[um [$box xMax]] + $halo_x}] [expr {[um [$box yMax]] + $halo_y}]]
   }
 }
-set intruders {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach keep_out $keep_outs {
+
+proc in_keep_out {box} {
+  foreach keep_out $::keep_outs {
     lassign $keep_out macro lx ly ux uy
     if {[um [$box xMax]] > $lx && [um [$box xMin]] < $ux && [um [$box yMax]] > $ly && [um [$box yMin]] < $uy} {
-      lappend intruders "[$inst getName] near $macro"
+      return $macro
     }
   }
+  return ""
 }
-check [expr {[llength $intruders] == 0}] "no cell in a macro halo ([llength $intruders] found: [lrange $intruders 0 2])"
+
+set rows_inside {}
+foreach row [$block getRows] {
+  set macro [in_keep_out [$row getBBox]]
+  if {$macro ne ""} {
+    lappend rows_inside "[$row getName] near $macro"
+  }
+}
+check [expr {[llength $keep_outs] == 13 && [llength $rows_inside] == 0}] \
+  "no row in a macro halo ([llength $keep_outs] macros, [llength $rows_inside] rows inside: [lrange $rows_inside 0 2])"
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage eq "global_place"} {
+  puts "not judged: cells in macro halos, since global placement is not legal"
+} else {
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set macro [in_keep_out [$inst getBBox]]
+      if {$macro ne ""} {
+        lappend intruders "[$inst getName] near $macro"
+      }
+    }
+  }
+  check [expr {[llength $intruders] == 0}] "no cell in a macro halo ([llength $intruders] found: [lrange $intruders 0 2])"
+}
 
 foreach {group lx ux} [list pass_through_west $core_lx [expr {$core_lx + $band_width}] \
                             pass_through_east [expr {$core_ux - $band_width}] $core_ux] {
