@@ -398,3 +398,21 @@ now on.
 
 The core's aspect ratio is 1.598 and its utilization 52.05%. The die's
 aspect ratio is 1.582, because the margin is the same on all four sides.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``commit_word`` and ``cancel_completion`` in ``migration_ctrl`` are
+       reset
+     - Sign-off's RTL comparison of the first pass found no netlist register
+       for ``commit_word[23]`` and ``cancel_completion[62]``. Both load a
+       constant one and had no reset, so synthesis folded them to the
+       constant. The comparison then failed on the bits that they feed
+       (``pair_word[23]``, ``cmd_cpl_data[62]`` and ``wdata_in[23]`` of the
+       four table SRAMs of lanes 2 and 3). With the reset both stay
+       registers, and synthesis gives 100,990 cells (17,226.8 um2) against
+       101,254 (17,230.9 um2) at the freeze. The outline is unchanged.

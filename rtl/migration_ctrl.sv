@@ -791,7 +791,10 @@ module migration_ctrl
     if (commit_state == COMMIT_IDLE) begin
       commit_slot <= ready_choice[6:0];
     end
-    if (commit_state == COMMIT_LOAD) begin
+    // Unreset registers that load a constant fold to it in synthesis, which the RTL comparison cannot match.
+    if (!rst_n) begin
+      commit_word <= '0;
+    end else if (commit_state == COMMIT_LOAD) begin
       commit_word <= table_word(ENTRY_COMMITTED, info_old, info_new);
     end
   end
@@ -855,7 +858,9 @@ module migration_ctrl
     if (cancel_state == CANCEL_IDLE) begin
       cancel_slot <= cancel_choice[6:0];
     end
-    if (cancel_state == CANCEL_LOAD) begin
+    if (!rst_n) begin
+      cancel_completion <= '0;
+    end else if (cancel_state == CANCEL_LOAD) begin
       cancel_completion <= {OP_MIGRATE,
                             info_tag,
                             slot_error[cancel_slot] ? STATUS_COPY_ERROR : STATUS_CANCELLED,
