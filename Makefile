@@ -58,17 +58,36 @@ cts: place
 
 route: cts
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(MAKE) --no-print-directory eco
 
 gds: route
 	$(ORFS) finish
 
-# Repair after routing, from extracted parasitics, writing 5_4_eco.odb beside the routed database. It is not yet
-# part of route, since its first run has not reached its detailed routing.
-.PHONY: eco
+# REPAIR AFTER ROUTING
+# Repair from extracted parasitics, then detailed routing of the changed nets. The routed database that the
+# later stages read is the repaired one.
+LOGS = $(WORK_HOME)/logs/asap7/pme/base
+
+.PHONY: eco eco_repair eco_route
 
 eco:
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory eco_repair
+	$(MAKE) --no-print-directory eco_route
+
+eco_repair:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
+# The first attempt routes only the changed nets. On a pin without access (DRT-1231) it stops, and the second
+# routes every net again from its global route: on this block each retry that only unrouted the named nets
+# stopped on other pins.
+eco_route:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_REROUTE_ALL=0 || \
+	{ grep -q 'eco_route: stopped on' $(LOGS)/5_5_eco_route.log && \
+	  cp $(LOGS)/5_5_eco_route.log $(LOGS)/5_5_eco_route_1.log && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_REROUTE_ALL=1; }
+	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
 
 # HAND-OFF VIEWS
 # Timing views are written one corner a session.
@@ -99,8 +118,10 @@ SIGNOFF = signoff run signoff/pme.toml
 model:
 	$(MAKE) -C model all
 
+# The mutant runs are most of the test command's time, so they take ten jobs beside the flow, whose global
+# placement keeps few threads busy.
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 10 --out build/signoff/function
 
 early: global_place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -124,4 +124,4 @@ standard-cell, tap and macro area over the core.
      - not measured
 
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
-:doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`.
+:doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`.

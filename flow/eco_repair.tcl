@@ -1,0 +1,124 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+proc eco_step {what} {
+  puts "eco: [clock format [clock seconds] -format %T] $what"
+}
+
+# GLOBAL ROUTES
+# The global router gets the routes that detailed routing followed, so that only the changed nets are routed
+# again, against the usage of all others, with the layer adjustments of the global-route step.
+source $::env(PROJECT_DIR)/flow/grt_pre.tcl
+read_guides $::env(RESULTS_DIR)/route.guide
+eco_step "guides read"
+
+# EXTRACTED PARASITICS
+# Each corner reads the SPEF by itself, since one read_spef for both left fast-corner hold several ps off.
+# ECO_REUSE_SPEF = 1 restarts the stage from the extraction of an earlier run on the same routed database.
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+if {![info exists ::env(ECO_REUSE_SPEF)] || $::env(ECO_REUSE_SPEF) != 1} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+eco_step "parasitics read"
+
+# NETS BEFORE
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc locations {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+remove_fillers
+set pins_before [net_pins]
+set places_before [locations]
+
+# REPAIR
+# Slew and capacitance first, then setup, so that hold buffers do not go on paths that then need speed. The
+# hold margin is the tree's.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_step "repaired"
+
+# LEGALIZATION
+# Cells that kept their place and size are locked while the new and resized ones are legalized, so that
+# only those move and few nets need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 3] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_step "legalized, [llength $locked] cells held"
+
+# CHANGED NETS
+# A net whose pins changed, or whose cells were resized or moved in legalization, loses its wires and is
+# routed again.
+set pins_after [net_pins]
+set places_after [locations]
+set moved [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "eco: [dict size $moved] cells new or moved, $changed nets unrouted"
+global_route -end_incremental -allow_congestion
+eco_step "changed nets routed globally"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
