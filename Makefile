@@ -194,6 +194,15 @@ check_faults:
 	grep -q '^chain 14 .*FAIL' $(FAULT_DIR)/scan_shift.log
 	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --only gate --define FOUR_STATE_UNDRIVEN --work $(FAULT_DIR)/four_state > $(FAULT_DIR)/four_state.log
 	grep -q 'inv_valid is z' $(FAULT_DIR)/four_state.log
+	mkdir -p $(FAULT_DIR)/reorder/results/asap7/pme/base
+	cp $(RESULTS)/4_1_cts_unrepaired.odb $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.odb
+	cp $(RESULTS)/4_cts.sdc $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.sdc
+	cp $(RESULTS)/scan_chains_place.tsv $(FAULT_DIR)/reorder/results/asap7/pme/base/scan_chains.tsv
+	sed '/^  port_buffer $$port scan_out_buffer/a\  set bad [[lindex $$flops 0] findITerm D]; $$bad disconnect; $$bad connect $$previous' \
+	  flow/scan_reorder.tcl > $(FAULT_DIR)/scan_reorder_bad.tcl
+	! $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/scan_reorder_run.tcl RUN_LOG_NAME_STEM=scan_reorder_fault \
+	  WORK_HOME=$(FAULT_DIR)/reorder SCAN_REORDER=$(FAULT_DIR)/scan_reorder_bad.tcl
+	grep -q 'FLW-0854' $(FAULT_DIR)/reorder/logs/asap7/pme/base/scan_reorder_fault.log
 	$(MAKE) --no-print-directory check_floorplan_fault
 
 # GATE-LEVEL SIMULATION

@@ -19,6 +19,36 @@ proc tied_input {inst} {
   return 0
 }
 
+# A port's buffer is placed at the core's edge beside the pin, and legalized with the repair that follows.
+proc port_buffer {port name input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+}
+
+# Every pin but a scan input keeps its net through the restitch.
+proc connections {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      dict set result [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $result
+}
+
 # CHAINS AS STITCHED
 # Each chain is traced from its scan_in port, through any buffers that repair put on the shift path.
 proc shift_loads {net depth} {
@@ -66,6 +96,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # REORDER AND RESTITCH
+set connections_before [connections]
 set listing "chain\tclock\tposition\tinstance\n"
 set crossings_before 0
 set crossings_after 0
@@ -108,30 +139,10 @@ dict for {chain entry} $chains {
     }
   }
 
-  # The chain's input is the net on the first flop's SI. Its output is the buffer that drives scan_out, or
-  # the port itself. Repair may have put a buffer between the last QN and that buffer which also feeds
-  # functional loads, so only the port's own driver moves.
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  set port_load $port
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set port_load [[$iterm getInst] findITerm A]
-    }
-  }
-  if {[$port_load getNet] eq "NULL"} {
-    utl::error FLW 852 "scan_reorder: scan_out\[$chain\] has no driver"
-  }
-
-  # Every other load of the chain's QN nets must stay where it is.
-  set functional_before {}
-  foreach inst $flops {
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SI" && $iterm ne $port_load} {
-        lappend functional_before [list [$inst getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-    }
+  if {[$port getNet] eq "NULL"} {
+    utl::error FLW 852 "scan_reorder: scan_out\[$chain\] has no net"
   }
 
   set previous $head
@@ -144,20 +155,13 @@ dict for {chain entry} $chains {
     append listing "$chain\t$clock\t$position\t[$inst getName]\n"
     incr position
   }
-  $port_load disconnect
-  $port_load connect $previous
 
-  set functional_after {}
-  foreach inst $flops {
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SI" && $iterm ne $port_load} {
-        lappend functional_after [list [$inst getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  if {[lsort $functional_before] ne [lsort $functional_after]} {
-    utl::error FLW 854 "scan_reorder: chain $chain moved a functional load of its flops"
-  }
+  # The chain's output gets a buffer of its own. Repair may have buffered the last QN for scan_out and for
+  # functional loads together, so the port leaves its net, and that net keeps its driver.
+  $port disconnect
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $port connect $port_net
+  port_buffer $port scan_out_buffer_$chain $previous $port_net
 }
 if {![file exists $::env(RESULTS_DIR)/scan_chains_place.tsv]} {
   file copy $listing_file $::env(RESULTS_DIR)/scan_chains_place.tsv
@@ -189,3 +193,39 @@ while {$again} {
   }
 }
 puts "scan_reorder: $removed buffers without loads removed"
+
+# SCAN INPUT BUFFERS
+# A scan input that reaches logic directly gets a buffer between the port and its net.
+set buffered 0
+for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set net [$port getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    $port disconnect
+    set port_net [odb::dbNet_create $block scan_in_port_$chain]
+    $port connect $port_net
+    port_buffer $port scan_in_buffer_$chain $port_net $net
+    incr buffered
+  }
+}
+puts "scan_reorder: [dict size $chains] scan outputs and $buffered scan inputs buffered at their ports"
+
+# CHECK
+# Only scan inputs, the port buffers and the buffers removed above may differ from before.
+proc check_connections {before} {
+  set moved {}
+  dict for {pin net} [connections] {
+    if {[dict exists $before $pin] && [dict get $before $pin] ne $net} {
+      lappend moved $pin
+    }
+  }
+  if {[llength $moved]} {
+    utl::error FLW 854 "scan_reorder: [llength $moved] pins changed their nets: [lrange $moved 0 4]"
+  }
+}
+check_connections $connections_before
