@@ -138,4 +138,6 @@ R10 come from the first review and S1 to S5 from the second.
        database overflowed by 54,056 until the band registers were placed
        before global placement and the south and north pins kept clear of
        the macros; then 2,721, beside the bands (record "Global routing
-       after the band and pin changes")
+       after the band and pin changes"). The clean-checkout build had 105
+       and routed with no violation (record "Clean-checkout sign-off
+       run")

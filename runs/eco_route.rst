@@ -86,8 +86,10 @@ repaired, routed and filled database is copied to ``5_route.odb``, and
 ``make route`` now ends with this stage.
 
 Not yet measured: the second attempt on this database was started on 4
-threads beside a sign-off run and had not finished when these results were
-written down, so no routed database, slack after the repair or router
+threads beside a sign-off run, passed the point where the first attempts
+had stopped (80% of the 0th iteration with 47,168 violations, as a full
+route has there) and had not finished when these results were written
+down, so no routed database, slack after the repair or router
 violation count exists yet. The full route of the block took 67 minutes on
 14 threads (record "Global routing after the band and pin changes"), which
 the second attempt is expected to repeat.

@@ -123,5 +123,14 @@ standard-cell, tap and macro area over the core.
      - 0 (router's check); deck not run
      - not measured
 
+   * - :doc:`signoff_clean` (clean checkout, 4e8b6e2)
+     - full sign-off run on the GDS, no repair after routing
+     - -15.3 at SS (extracted, sign-off)
+     - -43.6 (5 endpoints)
+     - -25.8 at FF (75 endpoints)
+     - 105 (M2 74, M4 19, M6 12)
+     - 0 (router's check); deck, LVS and routing clean
+     - 17,337 um2 of cells, 57.3% of 36,407 um2 with macros
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`.
