@@ -1,7 +1,7 @@
 First repair after routing
 ==========================
 
-``flow/eco.tcl`` (``make eco``) repairs the routed block from extracted
+``flow/eco.tcl`` (since split into ``eco_repair.tcl`` and ``eco_route.tcl``) repairs the routed block from extracted
 parasitics: it extracts with the platform's rules, reads the SPEF at each
 corner, removes the filler, runs ``repair_design``, setup repair and hold
 repair with the tree's 10 ps margin, legalizes, takes the wires off every
