@@ -131,3 +131,21 @@ failed its check (an SLVT swap, a skewed outline, an M8 box, a held scan
 enable on chain 14 and an undriven control output). The clock report (SS, extracted) puts the
 SRAM clock pins 50 ps after the registers' mean on average, where the
 placement estimate had 10 ps (record "SRAM clock buffers").
+
+Causes of the remaining layout misses
+-------------------------------------
+
+- Clock-pin slew at TT. The worst pin, ``u_ctrl.g_slot_frames[44].mask[4]``,
+  hangs on ``clknet_3_0_0_u_ctrl.g_slot_frames[44].frames_clk``, a BUFx12f
+  leaf with 10 sinks spread over 92 x 43 um (x 20.8 to 112.5 um, y 105.0
+  to 148.5 um). A slot's registers sit near the logic that reads them, so
+  each of the 168 gated branches covers a large part of the die with few
+  leaf buffers. The tree builder's sink clustering needs a diameter and a
+  buffer distance that keep such leaves short.
+- Slew in both modes at SS. The scan-enable tree of the west band is a
+  chain of five buffers placed by repair, each driving about 100 registers
+  over a 28 um stretch of the band, and its last net has 634 ps at the SE
+  pins. The repair after routing buffers such nets, but a tree built for
+  the bands would not need it.
+- Hold on SI. All misses are shift paths between slot-frame registers,
+  which the tree's 10 ps margin and no repair after routing left short.
