@@ -71,7 +71,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # Global routing keeps what is left after three extra iterations. Detailed routing stops after 30, so that
-# a run that does not converge still ends within a working day. Repair after global routing is not run yet.
+# a run that does not converge still ends within a working day. The global-route step repairs from its own
+# routes (flow/global_route.tcl), so the stock repair there stays off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_HOLD_SLACK_MARGIN = 25
+export ECO_HOLD_SLACK_MARGIN = 3
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -3,6 +3,13 @@
 # mixed estimate, so the builder sizes its buffers for M5.
 set_wire_rc -clock -layer M5
 
+# LEAF FANOUT
+# The tree builder ends each branch at 15 sinks unless a fanout limit is set. The 168 gated slot-frame branches
+# spread their 88 registers over up to 150 x 45 um, so a last buffer drove 10 sinks over 92 x 43 um of M2 and M3
+# and its clock pins saw 270 ps of slew at TT. With a limit of 8 the builder splits each branch once more. The
+# limit binds the tree only: cts_post.tcl lifts it before repair.
+set_max_fanout 8 [current_design]
+
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, which clocks the SRAMs well ahead of the
 # registers that they talk to. Their pins are taken off the clock nets here, with the registers that shared

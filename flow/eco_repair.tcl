@@ -31,60 +31,24 @@ report_tns
 eco_step "parasitics read"
 
 # NETS BEFORE
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
-proc locations {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $places
-}
-
+source $::env(PROJECT_DIR)/flow/incremental.tcl
 remove_fillers
 set pins_before [net_pins]
 set places_before [locations]
 
 # REPAIR
 # Slew and capacitance first, then setup, so that hold buffers do not go on paths that then need speed. The
-# hold margin is the tree's.
+# global-route step left hold margin for routing, so this repair only mops up, with a margin of its own
+# (ECO_HOLD_SLACK_MARGIN) that covers the difference between this extraction and sign-off's.
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 eco_step "repaired"
 
 # LEGALIZATION
-# Cells that kept their place and size are locked while the new and resized ones are legalized, so that
-# only those move and few nets need new wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [lindex [dict get $places_before $name] 3] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-eco_step "legalized, [llength $locked] cells held"
+set held [legalize_changed $places_before]
+eco_step "legalized, $held cells held"
 
 # CHANGED NETS
 # A net whose pins changed, or whose cells were resized or moved in legalization, loses its wires and is

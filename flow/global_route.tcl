@@ -1,15 +1,45 @@
 # The stock global-route step reroutes incrementally after its repairs, and those calls stopped on the overflow
-# that the first route was allowed to keep (GRT-0116, then EST-0005). This step routes once and saves.
+# that the first route was allowed to keep (GRT-0116, then EST-0005). This step routes once, repairs from the
+# global routes, legalizes only the changed cells and routes their nets again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_DIR)/flow/grt_pre.tcl
+source $::env(PROJECT_DIR)/flow/incremental.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+proc grt_step {what} {
+  puts "grt: [clock format [clock seconds] -format %T] $what"
+}
 
+# FIRST ROUTE
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_tns
 report_wns
+report_worst_slack -max
 report_worst_slack -min
+grt_step "routed"
+
+# REPAIR
+# The routed block keeps the slack of this repair only roughly, since detailed routing moves wires and the
+# clock nets. Hold is repaired with a wider margin than after the tree (GRT_HOLD_SLACK_MARGIN), because the
+# shift paths lost up to 36 ps at the fast corner between the tree's estimate and the routed block.
+set places_before [locations]
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -verbose
+grt_step "repaired"
+set held [legalize_changed $places_before]
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+grt_step "legalized with $held cells held, changed nets routed"
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

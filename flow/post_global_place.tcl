@@ -18,3 +18,4 @@ foreach {name lx} [list pass_through_west [$core xMin] pass_through_east [expr {
 }
 
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/scan_enable_tree.tcl
