@@ -18,25 +18,33 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DONT_USE_CELLS='$(DONT_USE_CELLS)'
 RESULTS = $(WORK_HOME)/results/asap7/pme/base
 
-.PHONY: platform synth floorplan global_place place place_report cts route gds check_floorplan clean_flow
+.PHONY: platform restore_stamps synth floorplan global_place place place_report cts route gds check_floorplan clean_flow
 
 platform: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef: flow/platform.py
 	python3 flow/platform.py $(PLATFORM_DIR)
 
-synth: platform
-	$(ORFS) synth
+# Results are dated from the recorded keys of their inputs, before make or ORFS compares a date
+# (scripts/stage_stamps.py). The lines marked + run under make -n too, so that a dry run shows what ORFS redoes.
+restore_stamps:
+	+python3 scripts/stage_stamps.py restore
+
+synth: restore_stamps .WAIT platform
+	+$(ORFS) synth
+	python3 scripts/stage_stamps.py record synth
 	grep -E 'Chip area|cells$$' $(WORK_HOME)/reports/asap7/pme/base/synth_stat.txt | head -3
 
 floorplan: synth
-	$(ORFS) floorplan
+	+$(ORFS) floorplan
+	python3 scripts/stage_stamps.py record floorplan
 
 global_place: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	+$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place: floorplan
-	$(ORFS) place
+	+$(ORFS) place
+	python3 scripts/stage_stamps.py record place
 	$(MAKE) --no-print-directory place_report
 
 place_report:
@@ -53,16 +61,41 @@ check_floorplan_fault:
 	  > $(FAULT_DIR)/check_floorplan.log
 	grep 'FAIL: no row in a macro halo' $(FAULT_DIR)/check_floorplan.log
 
+# The stage keys must fail on a flow script that no stage reads, planted in a copy of the sources.
+check_stamps_fault:
+	rm -rf $(FAULT_DIR)/stamps
+	mkdir -p $(FAULT_DIR)/stamps/scripts
+	cp -r Makefile design.json constraints flow rtl $(FAULT_DIR)/stamps/
+	cp scripts/stage_stamps.py $(FAULT_DIR)/stamps/scripts/
+	echo 'puts new' > $(FAULT_DIR)/stamps/flow/new.tcl
+	! python3 $(FAULT_DIR)/stamps/scripts/stage_stamps.py keys > $(FAULT_DIR)/check_stamps.log 2>&1
+	grep 'flow/new.tcl is an input of no stage' $(FAULT_DIR)/check_stamps.log
+
 cts: place
-	$(ORFS) cts
+	+$(ORFS) cts
+	python3 scripts/stage_stamps.py record cts
 
-route: cts
+route: cts .WAIT $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route do-5_3_fillcell
-	$(MAKE) --no-print-directory eco
+	python3 scripts/stage_stamps.py record grt
 
-gds: route
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	python3 scripts/stage_stamps.py record drt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory eco
+	python3 scripts/stage_stamps.py record eco
+
+# ORFS merges the GDS again on every finish (its merge depends on a phony check), so finish runs only for a
+# newer routed block.
+gds: route .WAIT $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) finish
+	python3 scripts/stage_stamps.py record finish
 
 # REPAIR AFTER ROUTING
 # Repair from extracted parasitics, then detailed routing of the changed nets. The routed database that the
@@ -161,7 +194,7 @@ CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 FAULT_DIR ?= $(BUILD_DIR)/faults
 OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: check_vt check_outline check_layers clock_report check_faults check_floorplan_fault
+.PHONY: check_vt check_outline check_layers clock_report check_faults check_floorplan_fault check_stamps_fault
 
 check_vt:
 	VT_ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
@@ -204,6 +237,7 @@ check_faults:
 	  WORK_HOME=$(FAULT_DIR)/reorder SCAN_REORDER=$(FAULT_DIR)/scan_reorder_bad.tcl
 	grep -q 'FLW-0854' $(FAULT_DIR)/reorder/logs/asap7/pme/base/scan_reorder_fault.log
 	$(MAKE) --no-print-directory check_floorplan_fault
+	$(MAKE) --no-print-directory check_stamps_fault
 
 # GATE-LEVEL SIMULATION
 SCAN_NETLIST ?= $(RESULTS)/6_final.v

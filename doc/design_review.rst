@@ -38,8 +38,9 @@ R10 come from the first review and S1 to S5 from the second.
      - A depth of 16 carries one commit per 16.4 cycles at 256-cycle
        acknowledgments, so the backlog grows.
      - medium
-     - ``COMMIT_DEPTH`` is 32, above the 17 that the rate needs, and
-       retirement uses the head's own mask.
+     - ``COMMIT_DEPTH`` is 20, above the 17 that the rate needs (the
+       sustained run found the window full at 17 and 18 and never at 19),
+       and retirement uses the head's own mask.
      - ``test=workload``: commits offered every 16 cycles, acknowledgments
        at 256 cycles, window-full cycles counted
    * - R4
@@ -93,8 +94,9 @@ R10 come from the first review and S1 to S5 from the second.
      - Setting ``COMMIT_DEPTH`` by cell count always picks 32 and looks like
        logic added for size.
      - low
-     - Not changed. The depth is the requirements' own size parameter, and a
-       deeper window absorbs late acknowledgments and credit waits.
+     - The depth is set by the commit rate instead. It is 20, the smallest
+       depth with no full window in the sustained run plus one entry for
+       credit waits and jitter (specification, Size).
      - first synthesis, cell count recorded in the run records
    * - S1
      - A reduction result sampled with the previous head's mask retires the

@@ -23,16 +23,20 @@ grt_step "routed"
 # REPAIR
 # The routed block keeps the slack of this repair only roughly, since detailed routing moves wires and the
 # clock nets. Hold is repaired with a wider margin than after the tree (GRT_HOLD_SLACK_MARGIN), because the
-# shift paths lost up to 36 ps at the fast corner between the tree's estimate and the routed block.
+# shift paths lost up to 36 ps at the fast corner between the tree's estimate and the routed block. The
+# resizer routes the nets that it changes itself. With incremental routing open during repair, repair_design
+# took 40 s for every 1,000 nets and would have run for 80 minutes.
 set places_before [locations]
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -verbose
 grt_step "repaired"
+
+# LEGALIZATION
+global_route -start_incremental
 set held [legalize_changed $places_before]
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
-grt_step "legalized with $held cells held, changed nets routed"
+grt_step "legalized with $held cells held, moved nets routed"
 
 estimate_parasitics -global_routing
 report_tns
