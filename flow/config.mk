@@ -75,6 +75,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # routes (flow/global_route.tcl), so the stock repair there stays off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_HOLD_SLACK_MARGIN = 25
+export GRT_HOLD_SLACK_MARGIN = 8
 export ECO_HOLD_SLACK_MARGIN = 3
 export DETAILED_ROUTE_END_ITERATION = 30

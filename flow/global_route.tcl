@@ -22,9 +22,10 @@ grt_step "routed"
 
 # REPAIR
 # The routed block keeps the slack of this repair only roughly, since detailed routing moves wires and the
-# clock nets. Hold is repaired with a wider margin than after the tree (GRT_HOLD_SLACK_MARGIN), because the
-# shift paths lost up to 36 ps at the fast corner between the tree's estimate and the routed block. The
-# resizer routes the nets that it changes itself. With incremental routing open during repair, repair_design
+# clock nets. In the clean-checkout run of 4e8b6e2 the worst hold slack at FF read -26.2 ps from the global
+# routes and -25.8 ps at sign-off, while the tree's estimate had read +10, so hold is repaired here against
+# the global routes with a small margin (GRT_HOLD_SLACK_MARGIN). At 25 ps it found 20,228 endpoints to mend,
+# nearly every shift path. The resizer routes the nets that it changes itself. With incremental routing open during repair, repair_design
 # took 40 s for every 1,000 nets and would have run for 80 minutes.
 set places_before [locations]
 repair_design -verbose
