@@ -16,6 +16,12 @@ if {$::env(ECO_REROUTE_ALL) == 1} {
   puts "eco_route: every net unrouted ($count)"
 }
 
+# PIN ACCESS
+source $::env(PROJECT_DIR)/flow/incremental.tcl
+if {$::env(ECO_REROUTE_ALL) != 1} {
+  free_pin_access
+}
+
 # NOTHING CHANGED
 # When repair changed no net, the routed block stands as it was and only the fill goes back.
 set open_nets 0

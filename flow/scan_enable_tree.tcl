@@ -5,10 +5,10 @@
 # group gets a buffer at its centre, and the buffers are grouped the same way, level by level, up to one root on
 # the port's net. The placement stage legalizes the buffers, and repair_design then mends what is left.
 set block [ord::get_db_block]
-set tree_leaf_loads 24
-set tree_branch_loads 12
-set tree_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set tree_branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set ::tree_leaf_loads 24
+set ::tree_branch_loads 12
+set ::tree_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set ::tree_branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 # A load is {x y object pin}: a sink's ITerm with an empty pin name, or a buffer of the level below and its input.
 proc split_loads {loads limit} {
