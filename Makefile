@@ -123,18 +123,46 @@ eco_route:
 	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
 
 # HAND-OFF VIEWS
-# Timing views are written one corner a session.
+# Timing views are written one corner a session, each from 6_final.spef, which is extracted at one corner only.
+# The SDCs of the hand-off count their port budgets from the clock arrival figures of those sessions.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = SS TT FF
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/pme.lef
+ABSTRACT_NETLIST ?= $(HANDOFF_DIR)/pme.v
 
-.PHONY: handoff
+.PHONY: handoff check_views check_abstract check_abstract_fault
 
 handoff: gds
 	mkdir -p $(HANDOFF_DIR)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff.tcl HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) RUN_LOG_NAME_STEM=handoff_slow
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff.tcl HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) RUN_LOG_NAME_STEM=handoff_fast
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff.tcl HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff_sdc.tcl HANDOFF_DIR=$(HANDOFF_DIR) RUN_LOG_NAME_STEM=handoff_sdc
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/pme.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/pme.spef
-	cp constraints/pme_func.sdc constraints/pme_shift.sdc flow/platform.py $(HANDOFF_DIR)/
+	cp flow/platform.py $(HANDOFF_DIR)/
+
+check_views:
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_views.tcl HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    RUN_LOG_NAME_STEM=check_views_$$corner || exit 1; \
+	done
+
+check_abstract:
+	ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) python3 scripts/check_abstract.py
+
+# The abstract check must fail on an M8 shape on a pin, and on a port whose pin was taken out.
+check_abstract_fault:
+	mkdir -p $(FAULT_DIR)
+	python3 tests/cases/abstract_m8.py $(ABSTRACT_LEF) $(FAULT_DIR)/abstract_m8.lef
+	! ABSTRACT_LEF=$(FAULT_DIR)/abstract_m8.lef ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) python3 scripts/check_abstract.py \
+	  > $(FAULT_DIR)/check_abstract_m8.log
+	grep '^FAIL: layers above M7 in the abstract: M8' $(FAULT_DIR)/check_abstract_m8.log
+	sed '/^  PIN cmd_req_valid$$/,/^  END cmd_req_valid$$/d' $(ABSTRACT_LEF) > $(FAULT_DIR)/abstract_unpinned.lef
+	! ABSTRACT_LEF=$(FAULT_DIR)/abstract_unpinned.lef ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) python3 scripts/check_abstract.py \
+	  > $(FAULT_DIR)/check_abstract_pin.log
+	grep '^FAIL: netlist port bits without a pin in the abstract: 1 of .* (cmd_req_valid)' $(FAULT_DIR)/check_abstract_pin.log
 
 clean_flow:
 	rm -rf $(WORK_HOME)
@@ -167,7 +195,7 @@ ci:
 	$(MAKE) --no-print-directory check_floorplan_fault
 
 # The project's own checks run after sign-off's, every one of them, and any failure fails the target.
-OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_faults
+OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_abstract check_views check_faults
 
 signoff: handoff
 	status=0; \
@@ -206,9 +234,11 @@ check_layers:
 	LAYERS_GDS=$(LAYERS_GDS) $(PYTHON_EXE) scripts/check_layers.py
 
 clock_report:
-	for corner in SS FF; do \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
-	done
+	mkdir -p $(BUILD_DIR)/clock_report
+	for corner in SS TT FF; do for mode in func shift; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	    CLOCK_LISTING=$(BUILD_DIR)/clock_report/$${corner}_$$mode.tsv $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done; done
 
 # Each check must fail on its own bad input, for the reason planted.
 check_faults:
@@ -238,6 +268,7 @@ check_faults:
 	grep -q 'FLW-0854' $(FAULT_DIR)/reorder/logs/asap7/pme/base/scan_reorder_fault.log
 	$(MAKE) --no-print-directory check_floorplan_fault
 	$(MAKE) --no-print-directory check_stamps_fault
+	$(MAKE) --no-print-directory check_abstract_fault
 
 # GATE-LEVEL SIMULATION
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
