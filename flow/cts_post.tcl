@@ -1,3 +1,5 @@
+source [file dirname [info script]]/clock_leaves.tcl
+
 # SRAM CLOCK PINS
 # Each SRAM gets a BUFx12f of its own beside its clock pins, fed from the leaf net of the nearest register that
 # shared its clock before the tree. Registers on a delay chain, which balances the tree's branches, are passed

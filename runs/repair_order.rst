@@ -107,3 +107,52 @@ of slew at SE. Every functional path met.
 
 Not checked here: detailed routing of this database, and the sign-off of the
 new tree. Both come from the next full build.
+
+In the full build
+-----------------
+
+The clean-checkout ``make signoff`` of 7e5e08a (record "Closure run 1")
+built the new trees and repaired at global route:
+
+.. code-block:: text
+
+   scan_enable_tree: scan_en, 22287 pins, 564 buffers of placement removed, new buffers by level from the loads up: 1024 128 16 2
+   [INFO RSZ-0034] Found 3 slew violations.            (repair after placement, was a chain per band)
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 8.   (171 times)
+   [INFO RSZ-0032] Inserted 8290 hold buffers.         (after the tree, 7,589 in 4e8b6e2)
+   grt: 23:40:31 routed                                (overflow 248, WNS -5.8 ps, hold -23.2 ps)
+   [INFO RSZ-0046] Found 736 endpoints with hold violations.
+   grt: 23:53:32 legalized with 120374 cells held, moved nets routed
+   worst slack max 0.70
+   worst slack min 3.93
+
+Read from the global routes at TT, the new tree has 493 register clock
+pins over 60 ps and a worst of 172.7 ps, against 3,010 and 317.6 ps for
+the tree of 4e8b6e2.
+
+Spread leaves behind the clock gates
+------------------------------------
+
+The 493 pins left over 60 ps sat on 139 nets, nearly all leaf nets of the
+gated slot-frame branches. Their sinks were few (6) but far apart and far
+from their buffer:
+
+.. code-block:: text
+
+   worst ps  pins over  sinks  span (um)      driver      net
+    172.7        6        6     35.1 x 10.5   BUFx8       clknet_4_12__leaf_u_ctrl.g_slot_frames\[0\].frames_clk
+    166.3        2        6    133.4 x 24.6   BUFx8       clknet_4_5__leaf_u_ctrl.g_slot_frames\[104\].frames_clk
+    162.5        1        6    147.3 x 24.0   BUFx8       clknet_4_9__leaf_u_ctrl.g_slot_frames\[8\].frames_clk
+
+The tree builder clusters sinks only on nets of more than 200 sinks, so a
+gated branch of 88 registers is a plain H-tree, and where its registers
+bunch in a few places the leaves take the nearest free sinks wherever they
+are. ``flow/clock_leaves.tcl`` now runs first in ``flow/cts_post.tcl``: a
+leaf net behind a clock gate that reaches a register more than 45 um from
+its buffer is split by bisection into groups no wider than 20 um, each
+driven by a buffer of the leaf's master at its centre. On the tree database
+of the full build (before repair) it split 416 nets with 1,189 buffers, and
+the global routes then left one net with pins over 60 ps at TT, against
+139. The split registers are clocked one buffer later, and the repair after
+the tree and at global route takes the skew. This is not yet in a full
+build.
