@@ -17,18 +17,7 @@ proc sink_span {loads} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
-proc split_by_span {loads limit} {
-  if {[llength $loads] <= 1 || [sink_span $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 $half-1] $limit] [split_by_span [lrange $sorted $half end] $limit]]
-}
+source [file dirname [info script]]/bisect.tcl
 
 # GATED BRANCHES
 set block [ord::get_db_block]
@@ -87,7 +76,7 @@ foreach net [$block getNets] {
 
   set master [$driver getMaster]
   set index 0
-  foreach group [split_by_span $loads $::clock_leaf_span] {
+  foreach group [bisect $loads [list apply {{limit loads} {expr {[sink_span $loads] <= $limit}}} $::clock_leaf_span]] {
     set xs [lmap load $group {lindex $load 0}]
     set ys [lmap load $group {lindex $load 1}]
     set name [$net getName]_split_$index

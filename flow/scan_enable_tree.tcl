@@ -11,18 +11,7 @@ set ::tree_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set ::tree_branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 # A load is {x y object pin}: a sink's ITerm with an empty pin name, or a buffer of the level below and its input.
-proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
-}
+source [file dirname [info script]]/bisect.tcl
 
 proc centre {loads} {
   set x 0
@@ -88,7 +77,7 @@ proc build_tree {port_name} {
   set level 0
   set counts {}
   while {[llength $loads] > 1} {
-    set groups [split_loads $loads $limit]
+    set groups [bisect $loads [list apply {{limit loads} {expr {[llength $loads] <= $limit}}} $limit]]
     if {[llength $groups] == 1 && $level > 0} {
       break
     }

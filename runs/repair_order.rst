@@ -154,5 +154,14 @@ driven by a buffer of the leaf's master at its centre. On the tree database
 of the full build (before repair) it split 416 nets with 1,189 buffers, and
 the global routes then left one net with pins over 60 ps at TT, against
 139. The split registers are clocked one buffer later, and the repair after
-the tree and at global route takes the skew. This is not yet in a full
+the tree and at global route takes the skew.
+
+We then ran the tree and global-route steps of 36e593b, with the split in
+place, on the placement of 4e8b6e2 (3 threads). The split took 444 nets and
+1,321 buffers, the repair after the tree inserted 9,100 hold buffers
+(8,290 in the full build of 7e5e08a), and the first global route
+overflowed by 301. After the repair at global route (700 hold buffers),
+no register clock pin read over 60 ps at TT from the global routes. That
+placement still had the old scan-enable chain, whose flow-only path read
+-215.7 ps, so its setup figures say nothing. The split is not yet in a full
 build.
