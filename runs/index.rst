@@ -132,5 +132,24 @@ standard-cell, tap and macro area over the core.
      - 0 (router's check); deck, LVS and routing clean
      - 17,337 um2 of cells, 57.3% of 36,407 um2 with macros
 
+   * - :doc:`repair_order` (tree database of 4e8b6e2, repair at global route)
+     - global route
+     - -37.8 (flow-only scan-enable path; functional paths met)
+     - see record
+     - +8.0
+     - 105
+     - not run
+     - +0.4% (321 buffers)
+
+   * - :doc:`closure_run_1` (clean checkout, 7e5e08a, stopped)
+     - detailed route, stopped at its 17th iteration
+     - +0.7 (global-route parasitics, after repair)
+     - 0
+     - +3.9
+     - 248 (first global route)
+     - 23 (router's check, not converged)
+     - 20,805 um2 of cells after the tree, 57%
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
-:doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`.
+:doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
+:doc:`surviving_mutants`.
