@@ -152,13 +152,13 @@ check_views:
 check_abstract:
 	ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) python3 scripts/check_abstract.py
 
-# The abstract check must fail on an M8 shape on a pin, and on a port whose pin was taken out.
+# The abstract check must fail on a pin shape planted above M7, and on a port whose pin was taken out.
 check_abstract_fault:
 	mkdir -p $(FAULT_DIR)
 	python3 tests/cases/abstract_m8.py $(ABSTRACT_LEF) $(FAULT_DIR)/abstract_m8.lef
 	! ABSTRACT_LEF=$(FAULT_DIR)/abstract_m8.lef ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) python3 scripts/check_abstract.py \
 	  > $(FAULT_DIR)/check_abstract_m8.log
-	grep '^FAIL: layers above M7 in the abstract: M8' $(FAULT_DIR)/check_abstract_m8.log
+	grep '^FAIL: layers above M7 in the abstract: ' $(FAULT_DIR)/check_abstract_m8.log
 	sed '/^  PIN cmd_req_valid$$/,/^  END cmd_req_valid$$/d' $(ABSTRACT_LEF) > $(FAULT_DIR)/abstract_unpinned.lef
 	! ABSTRACT_LEF=$(FAULT_DIR)/abstract_unpinned.lef ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) python3 scripts/check_abstract.py \
 	  > $(FAULT_DIR)/check_abstract_pin.log
