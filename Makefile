@@ -188,9 +188,11 @@ early: global_place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # CI stops at global placement and skips the flow's metric reports. The floorplan check then holds the rows
-# to the macro halos, and leaves the cells to make check_floorplan on the legal placement.
+# to the macro halos, and leaves the cells to make check_floorplan on the legal placement. What CI judges there
+# (constraints, taps, bands, pins, chains) does not rest on the placement's timing or routability, so CI places
+# without either mode: 3 minutes in place of 20, which leaves the mutants' 20 minutes as the longest part.
 ci:
-	$(MAKE) --no-print-directory -j 2 function early SKIP_REPORT_METRICS=1
+	$(MAKE) --no-print-directory -j 2 function early SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	CHECK_STAGE=global_place CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check_floorplan_fault
 
