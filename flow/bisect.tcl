@@ -13,3 +13,11 @@ proc bisect {loads small} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [bisect [lrange $sorted 0 $half-1] $small] [bisect [lrange $sorted $half end] $small]]
 }
+
+# The larger side of the loads' bounding box.
+proc sink_span {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}

@@ -10,13 +10,6 @@
 set ::clock_leaf_reach [expr {round(45.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set ::clock_leaf_span [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 
-proc sink_span {loads} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
 source [file dirname [info script]]/bisect.tcl
 
 # GATED BRANCHES

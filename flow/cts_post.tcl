@@ -61,11 +61,6 @@ global_connect
 # SCAN CHAINS
 source [file dirname [info script]]/scan_reorder.tcl
 
-# LEAF FANOUT
-# The tree's fanout limit would otherwise reach the later repairs through the written SDC. A limit above every
-# net's fanout leaves them as they were.
-set_max_fanout 100000 [current_design]
-
 # PORT BUDGETS
 # The SDC's port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -1,14 +1,12 @@
 # CLOCK WIRES
-# The tree is routed on M5 and above (MIN_CLK_ROUTING_LAYER), whose resistance is well under the platform's
-# mixed estimate, so the builder sizes its buffers for M5.
+# The global router keeps clock nets on M4 and above (the platform's MIN_CLK_ROUTING_LAYER). M4 and M5 have
+# about 20 ohm/um against the platform's clock estimate of 51, so the builder sizes its buffers for M5.
 set_wire_rc -clock -layer M5
 
 # LEAF FANOUT
-# The tree builder ends each branch at 15 sinks unless a fanout limit is set. The 168 gated slot-frame branches
-# spread their 88 registers over up to 150 x 45 um, so a last buffer drove 10 sinks over 92 x 43 um of M2 and M3
-# and its clock pins saw 270 ps of slew at TT. With a limit of 8 the builder splits each branch once more. The
-# limit binds the tree only: cts_post.tcl lifts it before repair.
-set_max_fanout 8 [current_design]
+# No fanout limit is set: the builder ends each branch at 15 sinks. A limit of 8 served while each slot-frame
+# clock gate drove 88 registers across the die; since clock_gate_split.tcl gives each group of at most 40 um
+# a gate of its own, the gated nets are local and the limit would only add buffers.
 
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, which clocks the SRAMs well ahead of the

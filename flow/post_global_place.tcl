@@ -17,5 +17,6 @@ foreach {name lx} [list pass_through_west [$core xMin] pass_through_east [expr {
   $region addGroup $group
 }
 
+source [file dirname [info script]]/clock_gate_split.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable_tree.tcl
