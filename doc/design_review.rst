@@ -5,7 +5,8 @@ The plan was reviewed twice by reading it against the requirements, with
 concrete failing cases. Each finding below keeps its failing case, its
 severity, what was done about it and the test or run that covers it. Bench
 runs are named by their plusargs (``test=directed`` and so on). Findings R1 to
-R10 come from the first review and S1 to S5 from the second.
+R10 come from the first review and S1 to S5 from the second. C1 is a change of
+the clock structure made during closure, with its failing case and run.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,17 @@ R10 come from the first review and S1 to S5 from the second.
        after the band and pin changes"). The clean-checkout build had 105
        and routed with no violation (record "Clean-checkout sign-off
        run")
+   * - C1
+     - Each slot-frame clock gate drives 88 registers that the placer lays
+       out by bit across 210 um of the core. The tree under one gate then
+       spans the die: clock-pin slew of 270 ps at TT against 60 ps (2,857
+       pins), and registers behind a gate clocked up to 43 ps after the port
+       registers' mean, which fails hold from the input ports.
+     - high
+     - After global placement each gate whose registers span more than
+       40 um is copied, one copy for each group of at most 40 um, placed at
+       the group's centre, with the same clock, enable and test enable.
+     - Trial on the placement of 7e5e08a: worst clock-pin slew 42.4 ps at
+       TT from the global routes, hold buffers 6,955 against 8,290, overflow
+       132 against 248 (record "Clock gate split"). Equivalence of the copies
+       and the sign-off clock checks: the clean-checkout build of 6130d2a.

@@ -293,7 +293,10 @@ low.
 Clock gates are the ASAP7 ICG cell behind the ``clock_gate`` wrapper, with
 ``test_mode`` on the test enable. They gate the lanes' header registers, the
 window entries and the slot flop arrays, whose enables are the stage valid,
-the insert and the allocation. ``scan_en`` and ``test_mode`` are 0 in
+the insert and the allocation. In the layout, a gate whose registers
+spread over more than 40 um is copied once for each group of them, with the
+same enable and test enable, so that every gated clock net stays local.
+``scan_en`` and ``test_mode`` are 0 in
 ``func`` and 1 in ``shift``, where both clocks run at 10 ns on their own ports.
 Full scan uses 16 chains: 0 to 13 on ``clk_core`` and 14 and 15 on
 ``clk_fab``, never mixed, stitched by placement after global placement. No

@@ -150,6 +150,6 @@ standard-cell, tap and macro area over the core.
      - 23 (router's check, not converged)
      - 20,805 um2 of cells after the tree, 57%
 
-Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`commit_depth`, :doc:`congestion_first`,
+Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`.
