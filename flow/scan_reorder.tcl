@@ -195,8 +195,11 @@ while {$again} {
 puts "scan_reorder: $removed buffers without loads removed"
 
 # SCAN INPUT BUFFERS
-# A scan input that reaches logic directly gets a buffer between the port and its net.
+# A scan input that reaches logic directly gets a buffer between the port and its net. The port's net keeps
+# the port's name, and the loads' net is renamed: with the names the other way round, the written netlist
+# drove a net named after the input port from the buffer and left the port unconnected.
 set buffered 0
+set ::renamed_nets [dict create]
 for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
   set net [$port getNet]
   set direct 0
@@ -206,8 +209,13 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
     }
   }
   if {$direct} {
+    set port_name [$net getName]
+    if {![$net rename scan_in_loads_$chain]} {
+      utl::error FLW 855 "scan_reorder: cannot rename $port_name"
+    }
+    dict set ::renamed_nets scan_in_loads_$chain $port_name
     $port disconnect
-    set port_net [odb::dbNet_create $block scan_in_port_$chain]
+    set port_net [odb::dbNet_create $block $port_name]
     $port connect $port_net
     port_buffer $port scan_in_buffer_$chain $port_net $net
     incr buffered
@@ -216,10 +224,14 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
 puts "scan_reorder: [dict size $chains] scan outputs and $buffered scan inputs buffered at their ports"
 
 # CHECK
-# Only scan inputs, the port buffers and the buffers removed above may differ from before.
+# Only scan inputs, the port buffers and the buffers removed above may differ from before. A renamed net
+# counts under its old name (::renamed_nets maps the new name to the old).
 proc check_connections {before} {
   set moved {}
   dict for {pin net} [connections] {
+    if {[dict exists $::renamed_nets $net]} {
+      set net [dict get $::renamed_nets $net]
+    }
     if {[dict exists $before $pin] && [dict get $before $pin] ne $net} {
       lappend moved $pin
     }
