@@ -156,5 +156,6 @@ the clock structure made during closure, with its failing case and run.
        the group's centre, with the same clock, enable and test enable.
      - Trial on the placement of 7e5e08a: worst clock-pin slew 42.4 ps at
        TT from the global routes, hold buffers 6,955 against 8,290, overflow
-       132 against 248 (record "Clock gate split"). Equivalence of the copies
-       and the sign-off clock checks: the clean-checkout build of 6130d2a.
+       132 against 248; sign-off's equiv passed on the trial database
+       (record "Clock gate split"). Sign-off's clock checks: the next
+       clean-checkout build.

@@ -146,12 +146,38 @@ than the local density. The split of far leaves of 36e593b
 (flow/clock_leaves.tcl) found no leaf to split in the trial and stays as a
 guard.
 
+Sign-off on the trial database
+------------------------------
+
+``signoff run signoff/pme.toml --only equiv,structure,crossings`` on the
+trial's global-route database (as the final database, -j 2):
+
+.. code-block:: text
+
+   PASS  crossings
+   FAIL  structure    5 of 7 items passed, 81 s
+         fail undriven: 16 undriven nets and pins ...: hold30842.A, hold35565.A, ...
+         fail drivers: 16 nets with drivers that can fight ...: scan_in[0], scan_in[10], ...
+   FAIL  equiv        6 of 7 items passed, 147 s
+         fail pending/*: nothing fails under the pending row pme:equiv: remove the row
+
+The gate copies are proved equal to the synthesised netlist: every equiv
+item passed, and only the stale pending row failed. The structure failure
+is not the split's: the restitch's scan input buffers (c52bfbe) left each
+scan input port on a new net while the net that it had fed kept the port's
+name, so the written netlist drove a net named ``scan_in[0]`` from the
+buffer and left the port unconnected. Fixed in ee2bf95 (the port's net keeps
+its name); that fix was checked on the tree database of 7e5e08a with its
+port buffers undone, not yet by sign-off.
+
 What is not known yet
 ---------------------
 
 - Detailed routing, sign-off and the clock report of a build with the split:
-  the clean-checkout build of 6130d2a is the next run. A clean-checkout
-  build of 533ae8f (without the split) was stopped in its tree step to start
-  that one.
+  the clean-checkout build started at 6130d2a is the next run; its checkout
+  was moved to ee2bf95 during global placement, before the tree step that
+  reads the changed script (the two commits differ in that script and in
+  documents). A clean-checkout build of 533ae8f (without the split) was
+  stopped in its tree step to start that one.
 - The lane gates (about 51 um) were split too, into two groups each; the
   window entries' gates into groups of 2 to 14 registers.
