@@ -150,6 +150,15 @@ standard-cell, tap and macro area over the core.
      - 23 (router's check, not converged)
      - 20,805 um2 of cells after the tree, 57%
 
+   * - :doc:`closure_run_2` (clean checkout, ee2bf95)
+     - see record
+     - +4.1 (global-route parasitics, after repair)
+     - 0
+     - +7.8
+     - 139 (first global route)
+     - see record
+     - 20,098 um2 of cells after placement, 55%
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`.

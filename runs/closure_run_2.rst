@@ -1,0 +1,80 @@
+Closure run 2
+=============
+
+A clean-checkout ``make signoff`` (fresh clone, empty home, 12 threads)
+with the clock gates split by location (record "Clock gate split"), started
+at 6130d2a. Its checkout was moved to ee2bf95 during global placement,
+before the tree step: the two commits differ in the scan restitch's port
+buffers (read by the tree step) and in documents, so every stage ran on the
+files of ee2bf95. An earlier clean-checkout start of 533ae8f (without the
+split) was stopped in its tree step to take the split.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis
+     - 7:31
+     - 100,990 cells, 17,226.8 um2
+   * - Floorplan
+     - 4:56
+     - as frozen
+   * - Global placement
+     - 22:19
+     - 168 clock gates split, 1,376 copies; scan-enable tree 1,024, 128,
+       16 and 2 buffers; test-mode tree of 1,544 pins, 72 and 8 buffers
+   * - Resize and detailed placement
+     - 14:47
+     - 156 slew violations repaired with 455 buffers (the gates' enable
+       nets now reach their copies across the die), 20,098 um2, 55%
+   * - Tree and repair
+     - 11:21
+     - no far leaf left to split; 3,925 hold endpoints, 6,890 hold buffers
+       (8,290 in closure run 1)
+   * - Global route and repair
+     - about 15
+     - overflow 139 (248 in closure run 1); before repair setup -1.6 ps,
+       hold -10.5 ps; 114 slew buffers, 27 hold buffers; after it setup
+       +4.1 ps, hold +7.8 ps
+   * - Detailed route
+     - see below
+     - see below
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   violations after each iteration:
+   closure run 2:  77254 22350
+   closure run 1:  83029 25609 24392 2874 1052 646 476 387 221 171 111 72 56 39 35 23 23 (stopped)
+   4e8b6e2:        71421 18071 16707 1054 113 10 6 6 0
+
+   iteration 0: 23:45 (30:07 in closure run 1), iteration 1: 24:05 (32:07)
+
+.. image:: layout_closure_run_2.png
+   :width: 600
+
+The picture is the placement after the repair at global route
+(``make picture PICTURE_STAGE=5_1_grt``), registers coloured by unit as in
+the README: ``migration_ctrl`` (orange) fills the band below the north
+macro row and most of the west half, where the slot frames lie by bit.
+
+Placement padding trial (not taken)
+-----------------------------------
+
+The crowded band between the north macro row and the centre (y = 90 to
+110 um, 75 to 93% of the cell area in 10 um bins at global route, 57% for
+the core) was not changed by the split. A trial from this run's
+input-placed database with a global-placement padding of one site each
+side and a density of 0.70 (to reserve room for the 21% of cell area that
+the repairs, the tree and the hold buffers add after placement), through
+the tree and global route on 3 threads, moved the peak rather than lowering
+it (bins of 84 to 94% at y = 100 and 120 um), with overflow 138 against
+139, setup before the repair at global route -10.4 ps against -1.6, 69 um2
+more of tree buffers and 137 more gate copies. It is not taken.
