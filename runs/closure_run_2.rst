@@ -42,8 +42,9 @@ Stages
        hold -10.5 ps; 114 slew buffers, 27 hold buffers; after it setup
        +4.1 ps, hold +7.8 ps
    * - Detailed route
-     - see below
-     - see below
+     - 1:54:59
+     - no violation after 14 iterations (pin access about 12 minutes,
+       routing 1:41:17), 1,419,597 um of wire, 1,587,379 vias, peak 21.1 GB
 
 Detailed routing
 ----------------
@@ -51,11 +52,16 @@ Detailed routing
 .. code-block:: text
 
    violations after each iteration:
-   closure run 2:  77254 22350
+   closure run 2:  77254 22350 19831 1976 697 316 181 135 129 73 24 21 21 0
    closure run 1:  83029 25609 24392 2874 1052 646 476 387 221 171 111 72 56 39 35 23 23 (stopped)
    4e8b6e2:        71421 18071 16707 1054 113 10 6 6 0
 
-   iteration 0: 23:45 (30:07 in closure run 1), iteration 1: 24:05 (32:07)
+   iteration 0: 23:45 (30:07 in closure run 1), iteration 1: 24:05 (32:07),
+   iteration 2: 22:40 (23:31); iterations 5 to 13: 1 to 2.5 minutes each
+
+The violations left after iteration 5 sat where those of closure run 1 did
+(127 of 316 in the 10 um bin at x = 150, y = 100 um), but the router cleared
+them there in eight more iterations instead of stalling.
 
 .. image:: layout_closure_run_2.png
    :width: 600

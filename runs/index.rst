@@ -151,12 +151,12 @@ standard-cell, tap and macro area over the core.
      - 20,805 um2 of cells after the tree, 57%
 
    * - :doc:`closure_run_2` (clean checkout, ee2bf95)
-     - see record
+     - detailed route converged; see record for the later stages
      - +4.1 (global-route parasitics, after repair)
      - 0
      - +7.8
      - 139 (first global route)
-     - see record
+     - 0 after 14 iterations (router's check)
      - 20,098 um2 of cells after placement, 55%
 
 Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
