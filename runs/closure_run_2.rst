@@ -57,7 +57,8 @@ Detailed routing
    4e8b6e2:        71421 18071 16707 1054 113 10 6 6 0
 
    iteration 0: 23:45 (30:07 in closure run 1), iteration 1: 24:05 (32:07),
-   iteration 2: 22:40 (23:31); iterations 5 to 13: 1 to 2.5 minutes each
+   iteration 2: 22:40 (23:31), iteration 3: 11:21 (13:43), iteration 4: 4:26 (4:52);
+   iterations 5 to 13: 2:06 1:13 1:24 1:44 2:15 1:31 0:25 0:18 3:39
 
 The violations left after iteration 5 sat where those of closure run 1 did
 (127 of 316 in the 10 um bin at x = 150, y = 100 um), but the router cleared
