@@ -72,6 +72,41 @@ The picture is the placement after the repair at global route
 the README: ``migration_ctrl`` (orange) fills the band below the north
 macro row and most of the west half, where the slot frames lie by bit.
 
+Mop-up repair and route
+-----------------------
+
+The mop-up repair (``make eco``: extraction, then repair at SS and FF with
+the routes of the other nets kept) read the routed block as follows, and
+repaired it in 8 minutes:
+
+.. code-block:: text
+
+   before:  setup -22.07 ps (TNS -97.7 ps), hold -2.90 ps
+   repair_design: 55 slew violations, 84 buffers in 55 nets, 10 resized
+   repair_timing -setup: 3 endpoints from -9.9 ps (after the slew repair) to +5.0 ps, 1 gate resized
+                         (worst endpoint g_lane[0].u_lane.l3_hdr[15], then a split gate's enable)
+   repair_timing -hold (margin 3 ps): 16 endpoints from -2.9 ps to +3.2 ps, 16 buffers
+   111 cells new or moved, 116 nets unrouted; 122,268 cells held in place
+
+Its incremental detailed route did not work. ``free_pin_access`` cleared
+the wires of 4,369 more nets from the 768 cells with pins on unrouted
+nets, pin access passed without DRT-1231 (11 minutes), and the first
+iteration then counted 2,289,839 violations at 40% and 3,702,338 at 60%,
+with 25 GB in use; it was stopped there. The router had read 1,432,758
+guides and assigned tracks to 1,055,588 wires, as for the whole block:
+the database keeps the global-route guide of every net, routed or not. A
+retry that cleared the guides of the 118,601 nets that still had wires
+(138,102 guides read, 102,994 wires assigned) counted 2,292,746 violations
+at 30% of its first iteration and was stopped too. So the guides are not
+the whole cause; what the router counts there (the violation table comes
+only at an iteration's end) is not known yet, and the mop-up route stays
+the open item of this run. The routed block before the mop-up
+(5_3_fillcell.odb, no violation) and the repaired database (5_4_eco_grt.odb)
+are kept in the run's folder.
+
+Not run: the finish, the hand-off views, sign-off and the project's own
+checks on this build.
+
 Placement padding trial (not taken)
 -----------------------------------
 

@@ -151,7 +151,7 @@ standard-cell, tap and macro area over the core.
      - 20,805 um2 of cells after the tree, 57%
 
    * - :doc:`closure_run_2` (clean checkout, ee2bf95)
-     - detailed route converged; see record for the later stages
+     - detailed route converged; mop-up route stopped (not converging)
      - +4.1 (global-route parasitics, after repair)
      - 0
      - +7.8
