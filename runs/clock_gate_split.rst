@@ -173,11 +173,8 @@ port buffers undone, not yet by sign-off.
 What is not known yet
 ---------------------
 
-- Detailed routing, sign-off and the clock report of a build with the split:
-  the clean-checkout build started at 6130d2a is the next run; its checkout
-  was moved to ee2bf95 during global placement, before the tree step that
-  reads the changed script (the two commits differ in that script and in
-  documents). A clean-checkout build of 533ae8f (without the split) was
-  stopped in its tree step to start that one.
+- Sign-off and the clock report of a build with the split. Record
+  "Closure run 2" (clean checkout of ee2bf95) routed such a build to no
+  violation in 14 iterations; its mop-up route was stopped before sign-off.
 - The lane gates (about 51 um) were split too, into two groups each; the
   window entries' gates into groups of 2 to 14 registers.
