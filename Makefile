@@ -98,9 +98,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	python3 scripts/stage_stamps.py record finish
 
 # REPAIR AFTER ROUTING
-# Repair from extracted parasitics, then detailed routing of the changed nets. The routed database that the
+# Repair from extracted parasitics, then detailed routing of every net again. The routed database that the
 # later stages read is the repaired one.
-LOGS = $(WORK_HOME)/logs/asap7/pme/base
 
 .PHONY: eco eco_repair eco_route
 
@@ -111,14 +110,9 @@ eco:
 eco_repair:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 
-# The first attempt routes only the changed nets. On a pin without access (DRT-1231) it stops, and the second
-# routes every net again from its global route: on this block each retry that only unrouted the named nets
-# stopped on other pins.
+# The route after repair lays every net again from its global route (flow/eco_route.tcl says why).
 eco_route:
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_REROUTE_ALL=0 || \
-	{ grep -q 'eco_route: stopped on' $(LOGS)/5_5_eco_route.log && \
-	  cp $(LOGS)/5_5_eco_route.log $(LOGS)/5_5_eco_route_1.log && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_REROUTE_ALL=1; }
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
 
