@@ -30,6 +30,8 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 0.52
 export CORE_ASPECT_TARGET = 1.6
 export CORE_MARGIN_UM = 2.16
+export CORE_WIDTH_UM = 241.218
+export CORE_HEIGHT_UM = 150.930
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -38,6 +40,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export GRID_M5_PITCH = 10.8
 export GRID_M6_PITCH = 20.0
+export GRID_M6_WIDTH = 0.864
+export GRID_M6_OFFSET = 3.5
 export GRID_M7_PITCH = 20.0
 
 # PLACEMENT

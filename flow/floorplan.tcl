@@ -206,9 +206,10 @@ foreach band [list $west_band $east_band] {
 }
 
 # PIN SLOTS
-# A pin takes every second track of its layer. Slots keep 1 um clear of the strap pairs of the power grid on
-# their own layer. West and east slots keep to the height between the macro rows on M4 and M6 alike. The
-# SRAMs block M1 to M4, so over a macro row M6 is the only horizontal layer, and the lanes need all of it.
+# A pin takes every second track of its layer. Slots keep 1 um clear of the centre line of each strap pair of
+# the power grid on their own layer, and 0.5 um clear of the edges of the wide M6 pairs. West and east slots
+# keep to the height between the macro rows on M4 and M6 alike. The SRAMs block M1 to M4, so over a macro row
+# M6 is the only horizontal layer, and the lanes need all of it.
 proc tracks {layer_name low high} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -291,7 +292,9 @@ proc tagged {slots layer} {
 }
 
 set m5_straps [strap_centres $core_lx $core_ux $::env(GRID_M5_PITCH)]
-set m6_straps [strap_centres $core_ly $core_uy $::env(GRID_M6_PITCH)]
+set m6_pair [expr {$::env(GRID_M6_WIDTH) + 0.096}]
+set m6_straps [strap_centres [expr {$core_ly + $::env(GRID_M6_OFFSET) + $m6_pair / 2 - $::env(GRID_M6_PITCH) / 2}] \
+  $core_uy $::env(GRID_M6_PITCH)]
 set m7_straps [strap_centres $core_lx $core_ux $::env(GRID_M7_PITCH)]
 set south_spans {}
 set north_spans {}
@@ -299,7 +302,8 @@ foreach span $macro_spans {
   lappend [lindex $span 2]_spans [lrange $span 0 1]
 }
 
-set m6_side [clear_of [tracks M6 [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]] $m6_straps 1.0]
+set m6_side [clear_of [tracks M6 [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]] $m6_straps \
+  [expr {$::env(GRID_M6_WIDTH) + 0.048 + 0.5}]]
 set m4_side [tracks M4 [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]]
 set m7_edge [clear_of [tracks M7 [expr {$core_lx + 0.5}] [expr {$core_ux - 0.5}]] $m7_straps 1.0]
 set m5_edge [clear_of [tracks M5 [expr {$core_lx + 0.5}] [expr {$core_ux - 0.5}]] $m5_straps 1.0]

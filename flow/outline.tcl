@@ -16,17 +16,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is rounded to whole sites and rows, and the margin is a multiple of both the row and the M4 pitch so
-# that macros flush with the core keep their pins on track.
-set utilization $::env(CORE_UTILIZATION_TARGET)
-set aspect $::env(CORE_ASPECT_TARGET)
+# The outline is the one of the RTL freeze, whole sites and rows, and RTL changes after the freeze move the
+# utilization, which the floorplan holds to its target, rather than the outline. The margin is a multiple of
+# both the row and the M4 pitch so that macros flush with the core keep their pins on track.
 set margin $::env(CORE_MARGIN_UM)
-set site_width 0.054
-set row_height 0.270
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
+set width $::env(CORE_WIDTH_UM)
+set height $::env(CORE_HEIGHT_UM)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]

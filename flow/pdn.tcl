@@ -6,8 +6,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 carries the pass-through across the full width, so its straps come only every 20 um. The M7 straps
-# land on the chip's feed points at a 20 um pitch, and the block's supply pins are on M7.
+# M6 carries the pass-through across the full width, so its straps come only every 20 um, and they are wide
+# to carry each 20 um column's current sideways to the M7 straps. The first pair lies 4 um above the core
+# edge, so that the bottom rows beside the south SRAM row have a strap close by. The M7 straps land on the
+# chip's feed points at a 20 um pitch, where they cross the M6 straps, and the block's supply pins are on M7.
 proc centred {pitch width spacing} {
   return [expr {$pitch / 2 - $width - $spacing / 2}]
 }
@@ -17,11 +19,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 set pitch $::env(GRID_M5_PITCH)
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset [centred $pitch 0.12 0.072]
-set pitch $::env(GRID_M6_PITCH)
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset [centred $pitch 0.288 0.096]
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch $pitch -offset [centred $pitch 0.312 0.072]
+add_pdn_stripe -grid core -layer M6 -width $::env(GRID_M6_WIDTH) -spacing 0.096 -pitch $::env(GRID_M6_PITCH) \
+  -offset $::env(GRID_M6_OFFSET)
 set pitch $::env(GRID_M7_PITCH)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $pitch -offset [centred $pitch 0.544 0.096]
+
+# SRAM ROW STRAPS
+# An SRAM draws 2.0 to 2.5 mW within its 8 um of width, and its current reaches the M7 straps along up to
+# 10 um of M6. One more M6 pair runs along the centre line of each SRAM row to share that path.
+source $::env(PROJECT_DIR)/flow/sram_rows.tcl
+set rows [sram_row_centres]
+set core_ly [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set first [expr {[lindex $rows 0] - $core_ly - ($::env(GRID_M6_WIDTH) + 0.096) / 2}]
+add_pdn_stripe -grid core -layer M6 -width $::env(GRID_M6_WIDTH) -spacing 0.096 \
+  -pitch [expr {[lindex $rows 1] - [lindex $rows 0]}] -offset $first -number_of_straps 2
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -31,9 +43,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
 # The SRAMs block M1 to M4 and have their supply rails on M4, so M5 straps over each macro take them up to
-# the M6 straps of the core grid.
+# the M6 straps of the core grid. They are wide and close, so that the SRAM's current leaves its rails through
+# many vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64} \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -33,7 +33,7 @@ SECTIONS = {
 }
 FILES = {
     "synth": ("design.json", "constraints/pme_func.sdc", "flow/platform.py"),
-    "floorplan": ("flow/outline.tcl", "flow/scan_replace.tcl", "flow/floorplan.tcl", "flow/pdn.tcl"),
+    "floorplan": ("flow/outline.tcl", "flow/scan_replace.tcl", "flow/floorplan.tcl", "flow/pdn.tcl", "flow/sram_rows.tcl"),
     "place": ("flow/bands.tcl", "flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/scan_enable_tree.tcl", "flow/bisect.tcl",
               "flow/clock_gate_split.tcl"),
     "cts": ("flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/clock_leaves.tcl", "flow/scan_reorder.tcl", "constraints/pme_func.sdc"),
