@@ -5,8 +5,9 @@ The plan was reviewed twice by reading it against the requirements, with
 concrete failing cases. Each finding below keeps its failing case, its
 severity, what was done about it and the test or run that covers it. Bench
 runs are named by their plusargs (``test=directed`` and so on). Findings R1 to
-R10 come from the first review and S1 to S5 from the second. C1 is a change of
-the clock structure made during closure, with its failing case and run.
+R10 come from the first review and S1 to S5 from the second. C1 and C2 are
+changes of the clock structure and of the power grid made during closure, with
+their failing cases and runs.
 
 .. list-table::
    :header-rows: 1
@@ -158,4 +159,20 @@ the clock structure made during closure, with its failing case and run.
        TT from the global routes, hold buffers 6,955 against 8,290, overflow
        132 against 248; sign-off's equiv passed on the trial database
        (record "Clock gate split"). Sign-off's clock checks: the next
+       clean-checkout build.
+   * - C2
+     - The grid of the plan (M5 0.12 um at 10.8 um, M6 0.288 um at 20 um,
+       SRAM straps 0.12 um at 2.16 um) with the workload's 125.8 mW: the
+       table SRAMs of lanes 1 and 2 lie 9 to 11 um from an M7 strap and
+       drop 75 mV (11.9% of 0.63 V), the pass-through bands 20 to 23 mV,
+       the bottom rows beside the south SRAMs 41 mV.
+     - high
+     - M5 straps 0.312 um wide, M6 pairs 0.864 um wide from 4 um above the
+       core edge, one more M6 pair along each SRAM row's centre line, SRAM
+       straps 0.312 um at 1.08 um, feed points on the M6 crossings. The M6
+       pitch stays 20 um for the pass-through.
+     - Sign-off's IR check on closure run 2's repaired database: 11.94% and
+       12.45%; the same analysis with the new grid 2.06% and 2.30%, global
+       route overflow 161 against 146 (record "Power grid for static IR
+       drop"). Sign-off's IR check on its own placement: the next
        clean-checkout build.

@@ -349,10 +349,11 @@ Routing and power grid
 
 Signals and the grid share M1 to M7. A build-time script removes M8, M9, V7
 and V8 from a copy of the kit's platform, and every step uses that copy. The
-grid has M1 and M2 rails, M5 vertical straps, M6 straps only every 20 um, and
-M7 vertical straps on the 20 um pitch of the chip's feed points, where the
-supply pins are. The macros block M1 to M4, so they are fed from their M4
-pins by the M5 straps above them. The pass-through wires run on M4 and M6
+grid has M1 and M2 rails, M5 vertical straps, wide M6 straps only every
+20 um, and M7 vertical straps on the 20 um pitch of the chip's feed points,
+where the supply pins are. The macros block M1 to M4, so they are fed from
+their M4 pins by close M5 straps above them, and one more M6 pair runs along
+the centre line of each SRAM row to carry their current to the M7 straps. The pass-through wires run on M4 and M6
 between the macro rows, across the full width.
 
 Size

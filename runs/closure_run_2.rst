@@ -99,13 +99,107 @@ retry that cleared the guides of the 118,601 nets that still had wires
 (138,102 guides read, 102,994 wires assigned) counted 2,292,746 violations
 at 30% of its first iteration and was stopped too. So the guides are not
 the whole cause; what the router counts there (the violation table comes
-only at an iteration's end) is not known yet, and the mop-up route stays
-the open item of this run. The routed block before the mop-up
-(5_3_fillcell.odb, no violation) and the repaired database (5_4_eco_grt.odb)
-are kept in the run's folder.
+only at an iteration's end) is not known. A third attempt ran the repair
+and the detailed route in one session on 3 threads, as the incremental
+flow of OpenROAD expects; its router also assigned tracks to all 1.05
+million wires, and it was stopped after 50 minutes at 10% of its first
+iteration, before any count, to free the machine for the route below.
 
-Not run: the finish, the hand-off views, sign-off and the project's own
-checks on this build.
+Route of every net
+------------------
+
+The mop-up route now lays every net again from the global routes that the
+repair session updated (commit 8a24403), in one attempt. The clean checkout
+was moved to that commit over its kept build: the stage keys reused
+synthesis to detailed routing, and ``make signoff NUM_CORES=12`` redid the
+repair (the same 116 nets as before, 8 minutes with the extraction) and the
+route:
+
+.. code-block:: text
+
+   eco_route: every net unrouted (122970)
+   [INFO DRT-0157] Number of guides:     1432758
+   violations after iterations 0 to 11: 77,213  22,573  20,291  1,862  756  339  227  157  100  45  3  0
+   [INFO DRT-0267] cpu time = 17:20:48, elapsed time = 01:52:16, memory = 17935.23 (MB), peak = 20120.09 (MB)
+
+The finish (fill, extraction, final report and GDS merge) took 20 minutes
+and the hand-off views 11.
+
+Sign-off
+--------
+
+``signoff run signoff/pme.toml -j 12 --record`` on the routed block took
+1:40. Verdict SIGNOFF FAIL: the rows of ``signoff/pending`` under which
+nothing failed any more (equiv, gatesim, power, clocks) count as failures
+until removed, and four checks miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run of 4e8b6e2
+     - This run
+   * - setup, both modes, SS to FF
+     - -15.3 ps (5 endpoints)
+     - met
+   * - hold, both modes
+     - -25.8 ps at FF (75 endpoints, all SI)
+     - -41.6 ps at FF, -34.5 at TT, -25.0 at SS, one endpoint
+   * - slew, SS / TT / FF
+     - 1,448 / 677 / 715 pins, worst 634 ps
+     - 132 / 87 / 90 pins, worst 507 ps
+   * - port buffers
+     - 16 scan ports
+     - met
+   * - clock-pin slew at TT, port-register skew
+     - 270 ps (2,857 pins over 60 ps); skew met
+     - met
+   * - equiv, gatesim
+     - one pass-through bit cut; every final-netlist run fails
+     - pass
+   * - power
+     - not measured
+     - 125.8 mW (workload activity, TT)
+   * - static IR drop, VDD / VSS
+     - not measured
+     - 11.94% / 12.45% (at most 2.5%)
+   * - rtl
+     - 3 registers without partner
+     - 959 registers, 304 macro inputs
+   * - DRC (80 of 400 windows), LVS, routing, structure, crossings
+     - pass
+     - pass
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.041588 ns (at least 0), g_lane[1].u_lane.l0_hdr[17]$_DFF_P_/QN to
+        g_lane[1].u_lane.g_way[1].u_table.u_macro/raddr_in[5]; 1 of 47359 endpoints miss
+   fail slew/func/SS: 132 pins over; worst u_window.g_entry[2].old_frame[4]$_DFF_P_/SI 0.5069 ns (at most 0.32)
+   fail drop/VDD: 11.943 % (at most 2.5), 75.2 mV at g_lane[2].u_lane.g_way[0].u_table.u_macro (141.241, 16.08)
+   fail registers: 959 of 21970 registers' next states differ from the RTL
+
+The hold miss is one path: the launching lane register hangs behind a
+split lane clock gate on the macro tree and is clocked at 207 ps at FF,
+the SRAM at 273 ps, and the SRAM asks for 50 ps of hold. The mop-up
+repair had put +3.2 ps there against the routes of the first detailed
+route, and the slew misses had been repaired on those routes too: routing
+every net again moved the wires that the repair had been sized for. The
+repair after routing and a route of every net are therefore no closure
+step, and the next build has to reach detailed routing with margins that
+the routed block keeps (setup, hold and slew), or route only the changed
+nets. The IR drop is the grid's (record "Power grid for static IR drop").
+
+The RTL comparison fails because synthesis of this RTL merged the 128
+constant-address writes of ``slot_state`` into 32 memory words of 12 bits
+(``mem.json``: 32 x 12, against 128 x 3 in the synthesis of 4e8b6e2), so
+the registers are named by word and bit and have no partner in the RTL.
+The synthesised netlist fails the same way (957 registers, checked with
+``signoff run --only rtl`` on ``1_synth.odb``). With ``slot_state`` as a
+packed array the comparison of the synthesised netlist passed every item
+and the bench's design check passed, but synthesis gave 102,296 cells
+(17,368.6 um2, 141 um2 more), and the floorplan check at global placement
+read 55.0% utilization against its bound of 55% (target 52% plus 3
+points). The change was therefore not made in this session.
 
 Placement padding trial (not taken)
 -----------------------------------

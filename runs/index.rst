@@ -150,15 +150,17 @@ standard-cell, tap and macro area over the core.
      - 23 (router's check, not converged)
      - 20,805 um2 of cells after the tree, 57%
 
-   * - :doc:`closure_run_2` (clean checkout, ee2bf95)
-     - detailed route converged; mop-up route stopped (not converging)
-     - +4.1 (global-route parasitics, after repair)
+   * - :doc:`closure_run_2` (clean checkout, ee2bf95, then 8a24403)
+     - sign-off, SIGNOFF FAIL (hold at one endpoint, slew, IR drop, RTL
+       comparison)
+     - setup met at sign-off (+4.1 from the global routes after repair)
      - 0
-     - +7.8
+     - -41.6 at FF, one endpoint (+7.8 from the global routes)
      - 139 (first global route)
-     - 0 after 14 iterations (router's check)
+     - 0 after 14 iterations, then 0 after 12 for the route of every net;
+       sign-off's DRC, LVS and routing pass
      - 20,098 um2 of cells after placement, 55%
 
-Records that decided something without a full run: :doc:`band_regions`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
+Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`.
