@@ -162,7 +162,7 @@ their failing cases and runs.
        clean-checkout build.
    * - C2
      - The grid of the plan (M5 0.12 um at 10.8 um, M6 0.288 um at 20 um,
-       SRAM straps 0.12 um at 2.16 um) with the workload's 125.8 mW: the
+       SRAM straps 0.12 um at 2.16 um) with the workload's 125.9 mW: the
        table SRAMs of lanes 1 and 2 lie 9 to 11 um from an M7 strap and
        drop 75 mV (11.9% of 0.63 V), the pass-through bands 20 to 23 mV,
        the bottom rows beside the south SRAMs 41 mV.

@@ -129,7 +129,7 @@ Sign-off
 --------
 
 ``signoff run signoff/pme.toml -j 12 --record`` on the routed block took
-1:40. Verdict SIGNOFF FAIL: the rows of ``signoff/pending`` under which
+1:55 (routing's tiled check was the last to end). Verdict SIGNOFF FAIL: the rows of ``signoff/pending`` under which
 nothing failed any more (equiv, gatesim, power, clocks) count as failures
 until removed, and four checks miss.
 
@@ -159,7 +159,7 @@ until removed, and four checks miss.
      - pass
    * - power
      - not measured
-     - 125.8 mW (workload activity, TT)
+     - 125.9 mW (workload activity)
    * - static IR drop, VDD / VSS
      - not measured
      - 11.94% / 12.45% (at most 2.5%)

@@ -13,6 +13,9 @@ made) read far above the specification's 2.5% on both rails:
    note: static, with ideal supplies: VDD at the 96 points of power.sources; VSS at the 96 points of power.sources
    figures: power_mw=125.79
 
+Sign-off of the routed block (closure run 2) later gave the same drop,
+11.943% and 12.454%, from 125.88 mW.
+
 Where the drop lies
 -------------------
 
