@@ -254,7 +254,7 @@ check_faults:
 	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --only gate --define FOUR_STATE_UNDRIVEN --work $(FAULT_DIR)/four_state > $(FAULT_DIR)/four_state.log
 	grep -q 'inv_valid is z' $(FAULT_DIR)/four_state.log
 	mkdir -p $(FAULT_DIR)/reorder/results/asap7/pme/base
-	cp $(RESULTS)/4_1_cts_unrepaired.odb $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.odb
+	cp $(RESULTS)/4_1_cts_tree.odb $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.odb
 	cp $(RESULTS)/4_cts.sdc $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.sdc
 	cp $(RESULTS)/scan_chains_place.tsv $(FAULT_DIR)/reorder/results/asap7/pme/base/scan_chains.tsv
 	sed '/^  port_buffer $$port scan_out_buffer/a\  set bad [[lindex $$flops 0] findITerm D]; $$bad disconnect; $$bad connect $$previous' \

@@ -59,6 +59,9 @@ dict for {macro entries} $by_macro {
 global_connect
 
 # SCAN CHAINS
+# The database before the restitch is the input of the restitch's planted fault (make check_faults), since
+# the restitch cannot run twice on one database: its port nets exist after the first run.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 source [file dirname [info script]]/scan_reorder.tcl
 
 # PORT BUDGETS

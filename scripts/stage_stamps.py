@@ -56,7 +56,7 @@ RESULTS = {
                   "2_4_floorplan_pdn.odb", "2_floorplan.odb", "2_floorplan.sdc"),
     "place": ("3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb", "3_4_place_resized.odb",
               "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"),
-    "cts": ("4_1_cts_unrepaired.odb", "4_1_cts.odb", "4_cts.odb", "4_cts.sdc"),
+    "cts": ("4_1_cts_tree.odb", "4_1_cts_unrepaired.odb", "4_1_cts.odb", "4_cts.odb", "4_cts.sdc"),
     "grt": ("route.guide", "5_1_grt.odb", "5_1_grt.sdc"),
     "drt": ("5_2_route.odb", "5_3_fillcell.odb"),
     "eco": ("5_4_eco_grt.odb", "5_4_eco_grt.sdc", "5_5_eco_route.odb", "5_5_eco_route.sdc", "5_route.odb",
