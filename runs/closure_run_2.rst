@@ -201,6 +201,39 @@ and the bench's design check passed, but synthesis gave 102,296 cells
 read 55.0% utilization against its bound of 55% (target 52% plus 3
 points). The change was therefore not made in this session.
 
+Own checks
+----------
+
+The project's checks on the final database, after sign-off:
+
+.. code-block:: text
+
+   pass: SLVT share 10.7% (at most 32%)
+   pass: core aspect ratio 1.5982 (1.6 within 1%)
+   pass: utilization 52.05% (52% within 0.5 points)
+   pass: no shape on M8, M9, V7, V8
+   chain  0  clk_core  length  1427  polarity inverted (1427 inverting stages)  checked 202 bits  pass
+   ... every one of the 16 chains passes (1,427 or 1,428 flops on clk_core, 1,152 on clk_fab)
+   gate: pass, 300 clk_core cycles, no control output unknown after reset
+   clk_core  registers   19985     362.5     412.8     452.8      90.3      60.3         2         0   (SS, func)
+   pass: no layer above M7, all 3641 port bits have a pin, VDD and VSS on M7
+   pass: at SS the view is within 6.9 ps of the block without derates on 3 arcs
+   pass: at TT the view is within 4.6 ps of the block without derates on 3 arcs
+
+The faults of the SLVT, outline, layer, scan-shift and four-state checks
+failed for their planted reasons. The restitch's planted fault did not:
+``make check_faults`` runs the restitch again on the tree database, and
+that database had been restitched already, so the restitch stopped on a
+Tcl error (``invalid command name "NULL"``, its port nets existed) before
+its own check could report FLW-0854, and the make target failed there.
+Since cb36b52 the tree step writes the database from before the restitch
+for that test; not yet rebuilt. The floorplan, stage-key and abstract
+faults, which come after it in the target, were run by hand on the same
+build and failed for their planted reasons. The clock report lists every
+sink at each corner and mode; it is not a pass or fail check, since the
+specification's clock-slew limit (60 ps at TT at the sinks) is sign-off's,
+which passed.
+
 Placement padding trial (not taken)
 -----------------------------------
 
