@@ -189,6 +189,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 function early SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	CHECK_STAGE=global_place CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check_floorplan_fault
+	$(MAKE) --no-print-directory check_rc_fault
 
 # The project's own checks and the hand-off views run beside sign-off's checks, and any failure fails the target.
 OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_abstract check_views check_faults
@@ -225,7 +226,7 @@ CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 FAULT_DIR ?= $(BUILD_DIR)/faults
 OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: check_vt check_outline check_layers clock_report check_faults check_floorplan_fault check_stamps_fault
+.PHONY: check_vt check_outline check_layers clock_report check_faults check_floorplan_fault check_stamps_fault check_rc_fault
 
 check_vt:
 	VT_ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
@@ -269,9 +270,32 @@ check_faults:
 	! $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/scan_reorder_run.tcl RUN_LOG_NAME_STEM=scan_reorder_fault \
 	  WORK_HOME=$(FAULT_DIR)/reorder SCAN_REORDER=$(FAULT_DIR)/scan_reorder_bad.tcl
 	grep -q 'FLW-0854' $(FAULT_DIR)/reorder/logs/asap7/pme/base/scan_reorder_fault.log
+	$(MAKE) --no-print-directory check_rc_fault
 	$(MAKE) --no-print-directory check_floorplan_fault
 	$(MAKE) --no-print-directory check_stamps_fault
 	$(MAKE) --no-print-directory check_abstract_fault
+
+# The estimate calibration of global route stops on an RC file that lacks a layer (flow/estimate_rc.tcl).
+check_rc_fault: platform
+	mkdir -p $(FAULT_DIR)/rc_missing
+	grep -v 'layer M5 ' $(PLATFORM_DIR)/setRC.tcl > $(FAULT_DIR)/rc_missing/setRC.tcl
+	! RC_FILE=$(FAULT_DIR)/rc_missing/setRC.tcl $(OPENROAD) tests/cases/rc_missing.tcl > $(FAULT_DIR)/rc_missing.log
+	grep -q 'FLW-0890' $(FAULT_DIR)/rc_missing.log
+
+# ESTIMATE CALIBRATION
+# The estimate from global routes against the extraction of the routed block of the same netlist, net by net
+# (flow/estimate_calibration.tcl). CAL_SCALE = 1 measures the platform's layer capacitances.
+CAL_DIR ?= $(BUILD_DIR)/calibration
+CAL_SPEF ?= $(RESULTS)/5_4_eco_before.spef
+CAL_SCALE ?= 1
+
+.PHONY: calibrate_estimate
+
+calibrate_estimate:
+	mkdir -p $(CAL_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/estimate_calibration.tcl RUN_LOG_NAME_STEM=estimate_calibration \
+	  CAL_DIR=$(CAL_DIR) CAL_SPEF=$(CAL_SPEF) CAL_SCALE=$(CAL_SCALE)
+	python3 scripts/spef_compare.py $(CAL_DIR)/estimate_slow.spef $(CAL_SPEF) $(if $(CAL_NETS),--nets $(CAL_NETS))
 
 # GATE-LEVEL SIMULATION
 SCAN_NETLIST ?= $(RESULTS)/6_final.v

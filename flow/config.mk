@@ -84,9 +84,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # routes (flow/global_route.tcl), so the stock repair there stays off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+# The estimate from global routes scales the platform's layer capacitances by GRT_CAP_SCALE. On closure run
+# 3's routed block, extracted wire capacitance was 1.16 times the estimate (median) on nets of 10 to 30 fF
+# and 1.3 to 1.8 times on the nets that broke the slew limit, while resistance matched; with the scale the
+# global route's worst setup slack read -23.8 ps against -32.6 ps extracted (+23.6 ps unscaled), and those
+# nets read 219 to 275 ps against 320 to 409 ps extracted, which the slew margin of 35% reaches (record
+# "Closure run 3", estimate calibration).
+export GRT_CAP_SCALE = 1.15
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 15
-export GRT_SLEW_MARGIN = 20
+export GRT_SLEW_MARGIN = 35
 export GRT_CAP_MARGIN = 20
 export ECO_HOLD_SLACK_MARGIN = 3
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -10,6 +10,13 @@ proc grt_step {what} {
   puts "grt: [clock format [clock seconds] -format %T] $what"
 }
 
+# ESTIMATE CALIBRATION
+# The estimate from the global routes takes the platform's layer capacitances scaled by GRT_CAP_SCALE
+# (flow/config.mk says why).
+source $::env(PROJECT_DIR)/flow/estimate_rc.tcl
+set scaled [scale_layer_capacitance $::env(PLATFORM_DIR)/setRC.tcl $::env(GRT_CAP_SCALE)]
+grt_step "layer capacitances of $scaled scaled by $::env(GRT_CAP_SCALE)"
+
 # FIRST ROUTE
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]

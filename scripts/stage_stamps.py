@@ -37,13 +37,13 @@ FILES = {
     "place": ("flow/bands.tcl", "flow/post_global_place.tcl", "flow/scan_stitch.tcl", "flow/scan_enable_tree.tcl", "flow/bisect.tcl",
               "flow/clock_gate_split.tcl"),
     "cts": ("flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/clock_leaves.tcl", "flow/scan_reorder.tcl", "constraints/pme_func.sdc"),
-    "grt": ("flow/grt_pre.tcl", "flow/global_route.tcl", "flow/incremental.tcl"),
+    "grt": ("flow/grt_pre.tcl", "flow/global_route.tcl", "flow/incremental.tcl", "flow/estimate_rc.tcl"),
     "drt": (),
     "eco": ("flow/eco_repair.tcl", "flow/eco_route.tcl", "flow/incremental.tcl", "flow/vt_hold.tcl"),
     "finish": (),
 }
 # Flow scripts that only report, read by no stage
-REPORTS = ("flow/report_place.tcl",)
+REPORTS = ("flow/report_place.tcl", "flow/estimate_calibration.tcl")
 ORFS_PARTS = ("Makefile", "scripts", "util", "platforms/asap7", "platforms/common")
 
 # STAGE RESULTS
