@@ -68,16 +68,21 @@ foreach net [$block getNets] {
   }
 
   # The tree names the leaves of a split gate's copy (net G_split_N) clknet_*_G_split_N, so a suffix _split_N
-  # here took the name of another leaf and dbNet_create gave NULL.
+  # here took the name of another leaf and dbNet_create gave NULL. The buffer is named as the tree names its
+  # own (clkbuf_ for clknet_): a buffer named as its net made each node name:N of the net read in SPEF as a
+  # pin of the buffer, so closure run 3 read no wire parasitics on its 19 group nets (STA-1652).
   set master [$driver getMaster]
   set index 0
   foreach group [bisect $loads [list apply {{limit loads} {expr {[sink_span $loads] <= $limit}}} $::clock_leaf_span]] {
     set xs [lmap load $group {lindex $load 0}]
     set ys [lmap load $group {lindex $load 1}]
     set name [$net getName]_group_$index
-    set buffer [odb::dbInst_create $block $master $name]
+    if {![regsub {^clknet_} $name clkbuf_ buffer_name]} {
+      set buffer_name ${name}_buf
+    }
+    set buffer [odb::dbInst_create $block $master $buffer_name]
     if {$buffer eq "NULL"} {
-      utl::error FLW 881 "clock_leaves: cannot create the buffer $name"
+      utl::error FLW 881 "clock_leaves: cannot create the buffer $buffer_name"
     }
     $buffer setLocation [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
       [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
