@@ -216,3 +216,79 @@ on VSS. The overflow totals are not comparable one to one: the same grid
 and database gave 355 in the flow's own step (12 threads) and 175 in the
 trial (4 threads, grid built over placed cells), so the route of this
 choice has to be judged in the next build by its detailed route.
+
+Estimate calibration
+--------------------
+
+Why did the global route's estimate miss 56 ps of setup and 17 slew nets
+that the first extraction found? ``make calibrate_estimate`` (commit
+74f2c69, 2 threads, on this run's build: ``WORK_HOME`` and
+``PLATFORM_DIR`` of the run, ``CAL_SCALE=1``) routed the global-route
+database again, wrote the estimate as SPEF and compared it net by net with
+the extraction that the repair after routing made before changing a net
+(``5_4_eco_before.spef``, same netlist):
+
+.. code-block:: text
+
+   calibration: estimate, layer capacitances scaled by 1
+   worst slack max 23.62
+   worst slack min 6.79
+   calibration: extracted, .../5_4_eco_before.spef
+   worst slack max -32.57
+   worst slack min 6.69
+   nets: 129819 estimated, 129819 extracted, 129819 in both
+   total capacitance: estimated 274308.0 fF, extracted 290455.0 fF, ratio 1.059
+   estimated C (fF)   nets   R ratio median p90   C ratio median p90
+       0 to 1        85601            0.68 1.02            0.59 0.98
+       1 to 3        22595            0.89 1.13            1.01 1.24
+       3 to 10       14001            0.92 1.17            1.04 1.25
+      10 to 30        7569            0.98 1.26            1.16 1.44
+      30 to inf         53            1.04 1.16            1.11 1.23
+   _017995_: R 1.724 -> 1.860 kOhm (1.08), C 17.12 -> 29.43 fF (1.72)
+   _015461_: R 1.666 -> 1.750 kOhm (1.05), C 16.64 -> 27.31 fF (1.64)
+   _006266_: R 1.261 -> 1.731 kOhm (1.37), C 14.44 -> 25.40 fF (1.76)
+   _018221_: R 1.720 -> 1.619 kOhm (0.94), C 17.00 -> 25.05 fF (1.47)
+   _018676_: R 1.675 -> 1.562 kOhm (0.93), C 16.24 -> 24.71 fF (1.52)
+   _017917_: R 1.578 -> 1.568 kOhm (0.99), C 15.91 -> 23.99 fF (1.51)
+   _018219_: R 1.521 -> 1.539 kOhm (1.01), C 13.84 -> 24.02 fF (1.74)
+   _012952_: R 1.799 -> 1.681 kOhm (0.93), C 17.31 -> 23.28 fF (1.34)
+   _005870_: R 1.398 -> 1.226 kOhm (0.88), C 15.94 -> 23.71 fF (1.49)
+   _020705_: R 1.692 -> 1.617 kOhm (0.96), C 16.82 -> 23.03 fF (1.37)
+
+The named nets are the ten that carry the slew misses of the first
+extraction (scan hops and their neighbours). Resistance matches; the
+extraction's capacitance, coupling included, is higher on the long nets,
+and 1.3 to 1.8 times on those ten. The estimate has no coupling, and these
+nets run beside others for most of their length.
+
+A trial with the same database and the layer capacitances of M2 to M7
+scaled by 1.15 (the median of the 10 to 30 fF class; 3 threads, analysis
+script outside the flow) read setup -23.75 ps and hold +8.89 ps, and the
+ten slew pins at 219 to 275 ps (194 to 242 ps unscaled; 320 to 409 ps
+extracted). 74f2c69 makes this the flow's estimate at global route
+(``GRT_CAP_SCALE = 1.15``, ``flow/estimate_rc.tcl``) with a slew margin of
+35%, which reaches all ten (limit 320 ps, so 208 ps). The factor is a
+median: nets above the 90th percentile still read low, which the slew
+margin and the mop-up cover. A second trial ran the flow's global-route
+step of 74f2c69 on this run's tree database (3 threads, so its overflow
+is not the 12-thread figure): the first route read setup -81.5 ps and hold
+-10.8 ps (this run's unscaled first route: -27.1 and -7.5 ps).
+
+``scale_layer_capacitance`` stops with FLW-0890 on an RC file without one
+of the six layers; ``make check_rc_fault`` (in ``make ci`` and ``make
+check_faults``) plants that file; on its first run the script stopped with
+FLW-0890 there, so the target passed.
+
+Group buffers named as their nets
+---------------------------------
+
+Reading this run's extraction, OpenSTA gave STA-1652 (pin
+``clknet_..._group_0:31`` not found) over a thousand times, and
+``report_parasitic_annotation`` counted 19 partially unannotated drivers:
+the 19 buffers of the leaf groups, whose nets read 0 fF of wire. Each group
+buffer was named as its net, so SPEF's node ``name:N`` of the net was read
+as pin N of the buffer. Sign-off's parasitics check counts such nets, so
+this build cannot pass it. 234149f names the buffers ``clkbuf_*``, as the
+tree names its own; on this run's tree database with the 19 groups undone,
+the script rebuilt them with no instance named as a net. The other 1,920
+unannotated drivers are the tree's dummy loads and two unread SRAM outputs.
