@@ -13,6 +13,17 @@ routing unchanged (``scripts/stage_stamps.py keys`` of both commits). The
 run was stopped in the route of every net after the mop-up repair, since it
 could not end within the working session; sign-off did not run.
 
+On the next day the kept build was taken up again at 7250878 (pending rows
+only; keys unchanged): ``make signoff NUM_CORES=12`` at 20:10 reused every
+stage to detailed routing, ran the repair after routing again (the same 23
+buffers in 17 nets) and started the route of every net. Its first
+iteration counted 88,609 violations in 20:32 (89,056 in the first detailed
+route). It was stopped at 21:00, since the extraction had shown 19
+clock-leaf nets without wire parasitics (section "Group buffers named as
+their nets" below), which sign-off's parasitics check fails, and the
+machine went to the next build, which carries the fix. This build reached
+no sign-off.
+
 The first start stopped after the tree, at 15:53, in ``clock_leaves.tcl``:
 
 .. code-block:: text
