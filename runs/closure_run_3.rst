@@ -303,3 +303,21 @@ this build cannot pass it. 234149f names the buffers ``clkbuf_*``, as the
 tree names its own; on this run's tree database with the 19 groups undone,
 the script rebuilt them with no instance named as a net. The other 1,920
 unannotated drivers are the tree's dummy loads and two unread SRAM outputs.
+
+Route of the changed nets alone
+-------------------------------
+
+Could the route after the mop-up repair keep the routed nets and lay only
+the changed ones, as the router's incremental mode offers? A trial on this
+run's repaired block (``5_4_eco_grt.odb``: 91 nets without wires, every
+other net routed, guides kept; a plain ``detailed_route`` in a fresh
+session, 3 threads, analysis script outside the flow) spent 49:32 in pin
+access (2:27:38 of CPU, the same work as the first detailed route's 2:09:19
+on 12 threads), then reported its first iteration at 0 violations at 10%
+and 20% and 2,840,755 at 30%, with over a hundred "marker bloat" warnings
+on M3, and was stopped. Closure run 2's attempts (4,585 open nets, with and
+without the routed nets' guides) counted 3.7 and 2.3 million. So the
+router, started on a routed block of this design, does not treat the kept
+wires as clean; the cause was not found. The flow keeps the route of every
+net after a repair that changes a net, and avoids such a repair instead:
+the estimate calibration above is meant to leave the mop-up only swaps.
