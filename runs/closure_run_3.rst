@@ -283,7 +283,11 @@ median: nets above the 90th percentile still read low, which the slew
 margin and the mop-up cover. A second trial ran the flow's global-route
 step of 74f2c69 on this run's tree database (3 threads, so its overflow
 is not the 12-thread figure): the first route read setup -81.5 ps and hold
--10.8 ps (this run's unscaled first route: -27.1 and -7.5 ps).
+-10.8 ps (this run's unscaled first route: -27.1 and -7.5 ps). The slew
+repair then found 1,719 violations and inserted 3,968 buffers in 1,655
+nets (this run: 374 and 852), setup repair 9 buffers and 44 resizes (39 of
+them threshold-voltage swaps), hold repair 3 buffers; after legalization
+the scaled estimate read setup +15.3 ps and hold +6.6 ps.
 
 ``scale_layer_capacitance`` stops with FLW-0890 on an RC file without one
 of the six layers; ``make check_rc_fault`` (in ``make ci`` and ``make
