@@ -5,9 +5,9 @@ The plan was reviewed twice by reading it against the requirements, with
 concrete failing cases. Each finding below keeps its failing case, its
 severity, what was done about it and the test or run that covers it. Bench
 runs are named by their plusargs (``test=directed`` and so on). Findings R1 to
-R10 come from the first review and S1 to S5 from the second. C1 and C2 are
-changes of the clock structure and of the power grid made during closure, with
-their failing cases and runs.
+R10 come from the first review and S1 to S5 from the second. C1 to C4 are
+changes of the clock structure, the power grid and the flow made during
+closure, with their failing cases and runs.
 
 .. list-table::
    :header-rows: 1
@@ -177,5 +177,36 @@ their failing cases and runs.
        drop"). Closure run 3 built it (stopped before sign-off): first
        global route overflow 355 against 139 (M6 92, M2 184, M4 73), and
        one M3 short against the pad of an M2-to-M5 supply via stack left
-       after the router's 30 iterations (record "Closure run 3"). Sign-off's
-       IR check on its own placement: the next build, with narrower stacks.
+       after the router's 30 iterations (record "Closure run 3"). The stacks
+       now take four cut columns: 2.10% and 2.34% in the same analysis;
+       closure run 4's first global route overflowed on 191 edges, M3
+       resource 1,308,491 against 1,287,190 (record "Closure run 4").
+       Sign-off's IR check on that build: not yet run.
+   * - C3
+     - The estimate from global routes has no coupling. On closure run 3's
+       routed block, extracted capacitance was 1.16 times the estimate
+       (median) on nets of 10 to 30 fF and 1.3 to 1.8 times on long scan
+       hops, so setup lost 56 ps and 17 nets broke the slew limit at the
+       first extraction; their buffers forced the route of every net again
+       (over two hours).
+     - high
+     - Global route estimates with the platform's layer capacitances
+       scaled by 1.15 and repairs slew with a 35% margin; ``make
+       calibrate_estimate`` measures the ratios on a routed build.
+     - ``make calibrate_estimate`` on closure run 3 and a trial of the
+       global-route step on its tree database (record "Closure run 3",
+       estimate calibration); ``make check_rc_fault`` plants an RC file
+       without M5 (FLW-0890). Closure run 4's first extraction after its
+       detailed route: no slew or capacitance violation, setup +13.8 ps,
+       hold +0.12 ps at FF (record "Closure run 4").
+   * - C4
+     - Each clock-leaf group buffer was named as its net; SPEF's node
+       name:N of the net then reads as a pin of the buffer, and the 19
+       group nets of closure run 3 had no wire parasitics, which fails
+       sign-off's parasitics check.
+     - high
+     - The buffers are named ``clkbuf_*``, as the tree names its own.
+     - The script on closure run 3's tree database with its groups undone:
+       19 groups rebuilt, no instance named as a net (record "Closure run
+       3", group buffers named as their nets). Sign-off's parasitics check
+       on closure run 4: not yet run.

@@ -174,6 +174,17 @@ standard-cell, tap and macro area over the core.
        supply via stack)
      - 20,205 um2 of cells after placement, 55%
 
+   * - :doc:`closure_run_4` (clean checkout, 74f2c69, then 234149f;
+       continues)
+     - detailed route; the repair after routing, the finish and sign-off
+       follow over the kept build
+     - +19.4 from the scaled global-route estimate after repair
+     - 0 (same estimate)
+     - +11.4 from the same estimate at FF
+     - 191 (first global route)
+     - 0 (router's check after 20 iterations)
+     - 20,202 um2 of cells after placement, 55%
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`.

@@ -1,0 +1,125 @@
+Closure run 4
+=============
+
+A clean checkout (fresh clone, empty home, 12 threads) of 74f2c69: the
+first build with the M2-to-M5 supply stacks at four cut columns (763e013)
+and the calibrated estimate at global route (layer capacitances scaled by
+1.15, slew margin 35%, 74f2c69; record "Closure run 3", estimate
+calibration). ``make cts NUM_CORES=12`` started at 20:47; the checkout was
+moved during placement to 234149f, whose only flow change is the naming of
+the clock-leaf group buffers (tree stage), and later to the record commits
+that followed (``scripts/stage_stamps.py keys`` equal before and after
+each move). The stages were started as make targets one after another
+(tree, then global route, then detailed route), so that the session's
+runs ended between stages; a slip in the second target's path cost ten
+minutes between the tree and global route.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis
+     - 6:14
+     - 101,830 cells, 17,314.3 um2 (as closure run 3)
+   * - Floorplan
+     - 5:16
+     - as frozen; M2-to-M5 stacks at four cut columns
+   * - Global placement
+     - 19:04
+     -
+   * - Resize and detailed placement
+     - 13:19
+     - 158 slew violations repaired with 488 buffers; 20,202 um2, 55%
+   * - Tree and repair
+     - 18:06
+     - 2 leaf nets split (8 buffers, named ``clkbuf_*``); 8,044 hold
+       endpoints, 11,539 hold buffers; worst hold +15.2 ps against 16;
+       21,487 um2, 59%
+   * - Global route and repair
+     - 56:12
+     - overflow 191 (closure run 3: 355); on the scaled estimate before
+       repair setup -58.2 ps, hold +4.2 ps, 1,696 slew violations at the
+       35% margin; 3,848 slew buffers in 1,625 nets (45 minutes of the
+       step), 8 setup buffers and 5 threshold-voltage swaps, 132 hold
+       buffers; after legalization setup +19.4 ps, hold +11.4 ps, no slew
+       or capacitance violator
+   * - Detailed route
+     - 2:13:02
+     - no violation after 20 iterations (closure run 3: 1 left after 30);
+       pin access 11:53, routing 1:56:44; 1,466,046 um of wire, 1,704,549
+       vias, peak 21.3 GB
+
+Global route
+------------
+
+The first global route overflowed on 191 edges (closure run 3: 355), M3
+has 1,308,491 tracks' worth of resource against 1,287,190 with the full
+stacks:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              868566        456680           52.58%             3 /  0 / 104
+   M3             1308491        615383           47.03%             0 /  2 /  2
+   M4             1042371        550358           52.80%             2 /  0 / 37
+   M5              992327        300575           30.29%             0 /  1 /  1
+   M6              818858        501052           61.19%             2 /  0 / 47
+   M7              868707         59656            6.87%             0 /  0 /  0
+   Total          5899320       2483704           42.10%             7 /  3 / 191
+
+On the scaled estimate it read setup -58.2 ps and hold +4.2 ps before
+repair (TNS -824 ps).
+
+Detailed route
+--------------
+
+Violations after each iteration: 91,959, 31,624, 29,097, 3,807, 1,289, 551, 293, 169,
+140, 110, 65, 28, 28, 3, 3, 3, 1, 1, 1, 0. The first five iterations took
+about as long as closure run 3's (24:54, 27:03, 21:44, 12:33, 4:54); the
+tail ended at the twentieth, where closure run 3 kept one M3 short against
+a supply stack's pad from the seventeenth to the thirtieth.
+
+Repair after routing
+--------------------
+
+``make gds NUM_CORES=12`` over the kept build at 01:13 reused every stage
+to detailed routing and ran the repair after routing. From the first
+extraction (OpenRCX, SS for setup, FF for hold, the flow's constraints):
+
+.. code-block:: text
+
+   worst slack max 13.77
+   worst slack min 0.12
+   tns max 0.00
+   [INFO RSZ-0098] No setup violations found
+   vt_hold: 1 swaps in 2 passes, 2 endpoints left under 3 ps
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 1 cells swapped for another flavour
+   eco: 2 cells new or moved, 0 nets unrouted
+   eco_route: 6 nets without wires
+   eco_route: every net unrouted (132670)
+
+The slew repair found nothing, and setup needed no swap: the calibrated
+estimate held through routing (closure run 3 at this point: setup -32.6
+ps and 17 slew nets). Hold was met everywhere (+0.12 ps worst, at
+``u_ctrl.g_slot_frames[12].mask[14]`` D), but two endpoints lay under the
+mop-up's hold margin of 3 ps; one threshold-voltage swap did not lift them
+within the 10 ps of setup that each swap keeps, so two hold buffers went
+in. Their nets lost their wires inside the repair (the count of nets that
+it unrouted itself reads 0), and the route after repair found six nets
+without wires and started the route of every net, about two hours. It was
+stopped at 01:25, since it could not end before the session's runs had to
+stop; the stage keeps no result, so the next start of ``make`` repeats the
+repair.
+
+Whether the route of every net is worth 3 ps of hold margin on two
+endpoints is the open decision: the margin stands for the difference
+between this extraction and sign-off's, which has not been measured on one
+database, and without the two buffers the block goes to sign-off at +0.12
+ps.
