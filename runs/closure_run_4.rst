@@ -14,6 +14,13 @@ each move). The stages were started as make targets one after another
 runs ended between stages; a slip in the second target's path cost ten
 minutes between the tree and global route.
 
+.. image:: layout_closure_run_4.png
+   :width: 600
+
+The picture shows the detailed-routed block before the repair after
+routing, registers coloured by unit (``make picture
+PICTURE_STAGE=5_3_fillcell`` on the run's build).
+
 Stages
 ------
 
