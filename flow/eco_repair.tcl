@@ -40,15 +40,18 @@ set places_before [locations]
 # Slew and capacitance first, then setup, so that hold buffers do not go on paths that then need speed. The
 # global-route step left margins for routing, so this repair only mops up. Setup is mended by cells of the
 # same footprint (another threshold voltage), which keeps every wire, and so is hold as far as the setup
-# slack allows (10 ps left at each swapped cell); hold buffers come last. Hold has a margin of its own
-# (ECO_HOLD_SLACK_MARGIN) that covers the difference between this extraction and sign-off's.
+# slack allows (10 ps left at each swapped cell); hold buffers come last. The swaps aim at a hold margin of
+# ECO_HOLD_SLACK_MARGIN, since they keep every wire. Buffers mend only negative hold slack: each changed net
+# means routing every net again (about two hours), and this analysis gave closure run 2's final database the
+# same worst hold as sign-off (-41.59 against -41.6 ps at FF), so a margin there buys nothing measured.
+# Closure run 4 met hold by 0.12 ps at its first extraction and would have routed every net for two buffers.
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
 source $::env(PROJECT_DIR)/flow/vt_hold.tcl
 set setup_guard 10
 repair_hold_by_vt $::env(ECO_HOLD_SLACK_MARGIN) $setup_guard
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin 0 -verbose
 eco_step "repaired"
 
 # FLAVOUR SWAPS
