@@ -130,3 +130,27 @@ endpoints is the open decision: the margin stands for the difference
 between this extraction and sign-off's, which has not been measured on one
 database, and without the two buffers the block goes to sign-off at +0.12
 ps.
+
+Two more attempts at the repair after routing
+---------------------------------------------
+
+With hold buffers only for negative slack (commit after 0a4fe51), the
+repair at 01:29 read the same slacks, made the same single hold swap and
+no buffer (``eco: 0 cells new or moved, 0 nets unrouted``), yet the route
+after repair found two nets without wires and started the route of every
+net, which was stopped. The two nets are the input and output nets of the
+swapped buffer ``place24635`` (``u_ctrl.g_pair[0].pair_word[39]`` and
+``net24634``, to the table SRAMs' ``wdata_in[39]``); the routed database
+before the repair had no net without wires. A cell swapped while the
+incremental global route is open loses its nets' wires to the global
+router, so a swap does not keep every wire here, as the flow assumed;
+closure run 3's 18 swaps account for the 66 nets beyond its 25 changed
+ones in the same count.
+
+Moving the swaps before the incremental global route (a third attempt, on
+the saved extraction, ``ECO_REUSE_SPEF=1``) stopped the slew repair that
+followed with RSZ-0074 (no tree from the global routes for pin
+``_163811_/Y``, net ``_030593_``: one of two pins found), so that order was
+reverted. The repair after routing stays as committed: one swap, no
+buffer, and the route of every net for the swapped cell's two nets,
+unless their wires can be kept.
