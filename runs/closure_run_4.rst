@@ -134,7 +134,7 @@ ps.
 Two more attempts at the repair after routing
 ---------------------------------------------
 
-With hold buffers only for negative slack (commit after 0a4fe51), the
+With hold buffers only for negative slack (33ac66b), the
 repair at 01:29 read the same slacks, made the same single hold swap and
 no buffer (``eco: 0 cells new or moved, 0 nets unrouted``), yet the route
 after repair found two nets without wires and started the route of every
