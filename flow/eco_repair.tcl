@@ -37,20 +37,29 @@ set pins_before [net_pins]
 set places_before [locations]
 
 # REPAIR
-# Slew and capacitance first, then setup, so that hold buffers do not go on paths that then need speed. The
-# global-route step left margins for routing, so this repair only mops up. Setup is mended by cells of the
-# same footprint (another threshold voltage), which keeps every wire, and so is hold as far as the setup
-# slack allows (10 ps left at each swapped cell); hold buffers come last. The swaps aim at a hold margin of
-# ECO_HOLD_SLACK_MARGIN, since they keep every wire. Buffers mend only negative hold slack: each changed net
-# means routing every net again (about two hours), and this analysis gave closure run 2's final database the
-# same worst hold as sign-off (-41.59 against -41.6 ps at FF), so a margin there buys nothing measured.
-# Closure run 4 met hold by 0.12 ps at its first extraction and would have routed every net for two buffers.
-global_route -start_incremental
-repair_design -verbose
+# Setup is mended by cells of the same footprint (another threshold voltage), which keeps every wire, and so is
+# hold as far as the setup slack allows (10 ps left at each swapped cell). The swaps run before the incremental
+# global route starts: a cell swapped inside it loses the wires of its nets, which the global router then owns
+# (closure run 4's one swap left two nets without wires and started the route of every net; closure run 3's 18
+# swaps left 66). The swaps aim at a hold margin of ECO_HOLD_SLACK_MARGIN. Slew and capacitance repair run
+# inside the incremental global route only where the extraction shows a violation (after the swaps it stopped on
+# closure run 4 with RSZ-0074, no tree from the global routes for a net of two pins), setup swaps again after
+# it, and hold buffers last. Buffers mend only negative hold slack: each changed net means routing every net
+# again (about two hours), and this analysis gave closure run 2's final database the same worst hold as sign-off
+# (-41.59 against -41.6 ps at FF), so a margin there buys nothing measured. Closure run 4 met hold by 0.12 ps at
+# its first extraction and would have routed every net for two buffers.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
 source $::env(PROJECT_DIR)/flow/vt_hold.tcl
 set setup_guard 10
 repair_hold_by_vt $::env(ECO_HOLD_SLACK_MARGIN) $setup_guard
+global_route -start_incremental
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $cap_misses capacitance violations"
+if {$slew_misses + $cap_misses > 0} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
+}
 repair_timing -hold -hold_margin 0 -verbose
 eco_step "repaired"
 
