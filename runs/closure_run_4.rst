@@ -154,3 +154,23 @@ followed with RSZ-0074 (no tree from the global routes for pin
 reverted. The repair after routing stays as committed: one swap, no
 buffer, and the route of every net for the swapped cell's two nets,
 unless their wires can be kept.
+
+A fourth attempt (e051616) keeps the swaps ahead of the incremental global
+route and runs the slew and capacitance repair inside it only when the
+extraction shows a violation (here none). On the saved extraction it made
+the same single hold swap, found no hold violation at a margin of 0,
+changed no net and left no net without wires; the route after repair put
+the fill back and the stage was recorded at 01:53, 4 minutes after its
+start:
+
+.. code-block:: text
+
+   vt_hold: 1 swaps in 2 passes, 2 endpoints left under 3 ps
+   eco: 0 slew and 0 capacitance violations
+   [INFO RSZ-0033] No hold violations found.
+   eco: 1 cells swapped for another flavour
+   eco: 0 cells new or moved, 0 nets unrouted
+   eco_route: 0 nets without wires
+   stage_stamps: eco recorded
+
+The finish, the views, sign-off and the own checks follow over this build.
