@@ -199,8 +199,11 @@ OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_rep
 signoff: gds
 	$(MAKE) --no-print-directory -j 2 signoff_command own_checks
 
+# A release is make signoff with SIGNOFF_FLAGS=--release, which applies the release bars in the same run.
+SIGNOFF_FLAGS ?=
+
 signoff_command:
-	$(SIGNOFF) -j 12 --record
+	$(SIGNOFF) -j 12 --record $(SIGNOFF_FLAGS)
 
 own_checks: handoff
 	status=0; \
@@ -271,6 +274,7 @@ check_faults:
 	  WORK_HOME=$(FAULT_DIR)/reorder SCAN_REORDER=$(FAULT_DIR)/scan_reorder_bad.tcl
 	grep -q 'FLW-0854' $(FAULT_DIR)/reorder/logs/asap7/pme/base/scan_reorder_fault.log
 	$(MAKE) --no-print-directory check_rc_fault
+	$(MAKE) --no-print-directory check_grid_fault
 	$(MAKE) --no-print-directory check_floorplan_fault
 	$(MAKE) --no-print-directory check_stamps_fault
 	$(MAKE) --no-print-directory check_abstract_fault
@@ -281,6 +285,12 @@ check_rc_fault: platform
 	grep -v 'layer M5 ' $(PLATFORM_DIR)/setRC.tcl > $(FAULT_DIR)/rc_missing/setRC.tcl
 	! RC_FILE=$(FAULT_DIR)/rc_missing/setRC.tcl $(OPENROAD) tests/cases/rc_missing.tcl > $(FAULT_DIR)/rc_missing.log
 	grep -q 'FLW-0890' $(FAULT_DIR)/rc_missing.log
+
+# The M6 strap split stops on a strap that has no legal pair of halves (flow/grid_split.tcl).
+check_grid_fault:
+	mkdir -p $(FAULT_DIR)
+	! FAULT_IN=$(RESULTS)/2_floorplan.odb PROJECT_DIR=$(PROJECT_DIR) $(OPENROAD) tests/cases/grid_wide.tcl > $(FAULT_DIR)/grid_wide.log
+	grep -q 'FLW-0891' $(FAULT_DIR)/grid_wide.log
 
 # ESTIMATE CALIBRATION
 # The estimate from global routes against the extraction of the routed block of the same netlist, net by net
