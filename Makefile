@@ -194,16 +194,20 @@ ci:
 # The project's own checks and the hand-off views run beside sign-off's checks, and any failure fails the target.
 OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_abstract check_views check_faults
 
-.PHONY: signoff_command own_checks
+.PHONY: signoff_command own_checks release
 
 signoff: gds
 	$(MAKE) --no-print-directory -j 2 signoff_command own_checks
 
-# A release is make signoff with SIGNOFF_FLAGS=--release, which applies the release bars in the same run.
-SIGNOFF_FLAGS ?=
-
 signoff_command:
-	$(SIGNOFF) -j 12 --record $(SIGNOFF_FLAGS)
+	$(SIGNOFF) -j 12 --record
+
+# A release applies the release bars to the build of make signoff, once its runs/signoff.csv is committed. The
+# command refuses --release and --record in one run.
+RELEASE_OUT ?= build/signoff/release
+
+release:
+	$(SIGNOFF) -j 12 --release --out $(RELEASE_OUT)
 
 own_checks: handoff
 	status=0; \
