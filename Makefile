@@ -101,11 +101,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # Repair from extracted parasitics, then detailed routing of every net again. The routed database that the
 # later stages read is the repaired one.
 
-.PHONY: eco eco_repair eco_route
+.PHONY: eco eco_extract eco_repair eco_route
 
 eco:
+	$(MAKE) --no-print-directory eco_extract
 	$(MAKE) --no-print-directory eco_repair
 	$(MAKE) --no-print-directory eco_route
+
+eco_extract:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
 eco_repair:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair

@@ -13,14 +13,9 @@ read_guides $::env(RESULTS_DIR)/route.guide
 eco_step "guides read"
 
 # EXTRACTED PARASITICS
-# Each corner reads the SPEF by itself, since one read_spef for both left fast-corner hold several ps off.
-# ECO_REUSE_SPEF = 1 restarts the stage from the extraction of an earlier run on the same routed database.
+# From flow/eco_extract.tcl. Each corner reads the SPEF by itself, since one read_spef for both left
+# fast-corner hold several ps off.
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-if {![info exists ::env(ECO_REUSE_SPEF)] || $::env(ECO_REUSE_SPEF) != 1} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-}
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
