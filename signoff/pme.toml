@@ -1,5 +1,8 @@
 include = ["signoff/pme.limits.toml", "signoff/pme.sources.toml"]
 design = "design.json"
+# The timing audit of one mode and corner took 55 to 60 minutes alone on this block, against a time-out of 60
+# at the command's own patience, and ran out beside a second sign-off run.
+patience = 6
 
 [files]
 synth = "build/flow/results/asap7/pme/base/1_2_yosys.v"
