@@ -173,4 +173,121 @@ start:
    eco_route: 0 nets without wires
    stage_stamps: eco recorded
 
-The finish, the views, sign-off and the own checks follow over this build.
+Sign-off
+--------
+
+``make signoff NUM_CORES=12`` over the kept build at 61fdb06 started at
+02:13. It reused every stage to the repair after routing, ran the finish
+(17 minutes, to 02:30), then sign-off (``-j 12 --record``) beside the
+views and the own checks, and ended at 04:06 with the sign-off command's
+verdict:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2928 s
+         fail rule/M6.W.2: 18 of 'Max. vertical width of M6 : 640nm' at (120.61, 105.66) in pme, (121.00, 106.62) in pme, (120.61, 125.66) in pme and 15 more; stock blocks have none
+   PASS  slack        42 of 42 items passed, 1806 s
+   PASS  ir           2 of 2 items passed, 3514 s
+   PASS  routing      7 of 7 items passed, 3918 s
+   SIGNOFF FAIL pme (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them equivalence, the RTL comparison,
+gate-level simulation, slew and capacitance, the clock checks, power, IR,
+LVS and routing. The own checks all passed, ``make check_faults`` whole
+for the first time since closure run 2 (every planted fault failed for
+its reason). The figures went to ``runs/signoff.csv`` (dded6d8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Closure run 2
+     - Closure run 4
+   * - Setup, SS
+     - +6.7 ps
+     - +13.8 ps (``u_ctrl.check_phase[1]`` to ``check_match[121]``)
+   * - Hold, FF
+     - -41.6 ps
+     - +0.12 ps (``u_ctrl.command[70]`` to
+       ``g_slot_frames[12].mask[14]``)
+   * - Slew, SS / TT / FF
+     - 132 / 87 / 90 pins over
+     - 0 / 0 / 0, worst 296 ps against 320
+   * - Clock-pin slew, TT
+     - met
+     - 43.7 ps against 60
+   * - Port-register skew, SS
+     - met
+     - 48.5 ps (``clk_core``, against 62.5), 14.1 ps (``clk_fab``,
+       against 50)
+   * - Static IR drop, VDD / VSS
+     - 11.94% / 12.45%
+     - 2.00% / 1.93%
+   * - Power, workload at SS
+     - 125.9 mW
+     - 127.4 mW
+   * - RTL comparison
+     - 959 registers unpaired
+     - equal
+   * - DRC (80 of 400 windows)
+     - clean
+     - 18 markers of M6.W.2
+   * - Wire
+     - 1,420,103 um
+     - 1,466,439 um
+
+M6 strap width
+--------------
+
+The 18 markers are the 20 M6 supply straps of the grid of c373f40, which
+are 0.864 um tall across the whole width (7.056 to 234.168 um), against
+the deck's maximum M6 width of 0.64 um. The IR trial of that grid ran no
+DRC, and closure run 2 had the earlier 0.288 um straps. The deck's window
+sample crossed 18 of them.
+
+A wider strap is not legal on M6 at all, so each strap must become two.
+Drawing them so in ``flow/pdn.tcl`` changes the floorplan's key and with
+it every stage (about six hours), so the repair after routing cuts them
+instead (``flow/grid_split.tcl``, a4e7419): each strap becomes two 0.4 um
+straps 64 nm apart within its own outline, and its V5 and V6 arrays
+become copies without the one row of cuts in the gap (13 to 12 rows of
+V5, 11 to 10 of V6). No signal wire moves, since the new shapes lie
+inside the old ones. 0.4 um is no multiple of 64 nm (M6.W.3), and the
+script stops with FLW-0891 on a strap that has no such split (``make
+check_grid_fault``). The floorplan's grid script still draws the wide
+straps, and drawing the split straps there belongs to the next change of
+the floorplan stage.
+
+On a copy of the final database the script cut 20 straps and replaced
+1,213 vias (973 of V5, 240 of V6). The eco stage ran again over the kept
+build (the key of ``flow/eco_route.tcl`` changed): the same single hold
+swap, no net without wires, then the cut. The flow's own IR analysis at
+the finish read 2.48% and 2.67% against 2.47% and 2.65% before the cut.
+
+Wire order and the GDS
+----------------------
+
+``make signoff`` on the cut block (bbf0c7d, 04:25) failed sign-off's LVS
+25 minutes in, and was stopped:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 1504 s
+         fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 27.117 um, on M2 at 204.636 46.017 um, on M2 at 224.574 48.177 um, on M2 at 204.636 55.197 um, on M2 at 104.874 61.605 um and 11 more
+
+The first point is a 3 nm M2 jog of net ``_003695_`` at the end of a
+path. The detailed router writes it as a segment of its own (``NEW M2 (
+128817 27117 0 ) ( 128820 * )``), and so did every database before the
+repair after routing. The repair of a4e7419 extracted in its own session,
+and OpenRCX orders each net's wire in place, so the database that it wrote
+held the jog as the end of a longer path (``( 128889 * ) ( 128820 * ) (
+128817 * 0 )``, written by ``write_def`` of ``5_4_eco_grt.odb`` against
+``5_3_fillcell.odb``). KLayout's DEF reader drew 16 such paths short of
+the database's shapes. Closure run 4's first sign-off had read its SPEF
+from an earlier session (``ECO_REUSE_SPEF=1``), and closure run 2 routed
+every net again after its repair, so neither met it.
+
+The extraction now runs in a session of its own that writes only the SPEF
+(``flow/eco_extract.tcl``, 47f6e63), and the repair reads it. The eco
+stage and the finish ran again over the kept build, and ``make signoff``
+of that database passed (record "Sign-off and first release run").

@@ -174,16 +174,27 @@ standard-cell, tap and macro area over the core.
        supply via stack)
      - 20,205 um2 of cells after placement, 55%
 
-   * - :doc:`closure_run_4` (clean checkout, 74f2c69, then 234149f;
-       continues)
-     - detailed route; the repair after routing, the finish and sign-off
-       follow over the kept build
-     - +19.4 from the scaled global-route estimate after repair
-     - 0 (same estimate)
-     - +11.4 from the same estimate at FF
+   * - :doc:`closure_run_4` (clean checkout, 74f2c69, then 234149f and
+       61fdb06)
+     - full sign-off run on the GDS, after the repair after routing
+     - +13.8 at SS (extracted, sign-off; clk_core)
+     - 0
+     - +0.12 at FF
      - 191 (first global route)
-     - 0 (router's check after 20 iterations)
-     - 20,202 um2 of cells after placement, 55%
+     - 0 (router's check after 20 iterations); deck: 18 markers of
+       M6.W.2 (the supply straps), LVS and routing clean
+     - 19,324 um2 of cells, 62.3% of the core
+
+   * - :doc:`signoff_release` (closure run 4's build, straps cut, 47f6e63)
+     - ``make signoff``: SIGNOFF PASS; ``make release`` beside it: timing
+       audits past their time-out
+     - +13.8 at SS (extracted, sign-off; clk_core)
+     - 0
+     - +0.12 at FF
+     - 191 (first global route)
+     - 0 (router's check after 20 iterations); deck clean on 80
+       windows, LVS and routing clean
+     - 19,324 um2 of cells, 62.3% of the core
 
 Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
