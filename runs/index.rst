@@ -196,6 +196,17 @@ standard-cell, tap and macro area over the core.
        windows, LVS and routing clean
      - 19,324 um2 of cells, 62.3% of the core
 
+   * - :doc:`release_1_0` (closure run 4's build, fe835ed, release 1.0)
+     - ``make signoff``: SIGNOFF PASS; ``make release``: SIGNOFF PASS
+       (29 checks, record compared)
+     - +13.8 at SS (extracted, sign-off; clk_core)
+     - 0
+     - +0.12 at FF
+     - 191 (first global route)
+     - 0 (router's check after 20 iterations); deck clean on 80
+       windows, LVS and routing clean
+     - 19,324 um2 of cells, 62.3% of the core
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`.

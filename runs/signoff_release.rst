@@ -37,8 +37,8 @@ timing audits (one a mode at SS, each single-threaded) ran four at a time
 with those of ``make signoff`` and ran past the 60-minute time-out, while
 the audits of ``make signoff`` ended within it (about 58 minutes); alone,
 in the first sign-off, they took about an hour. ``signoff/pme.toml`` now
-sets ``patience = 6``, and ``make release`` is to run again alone on this
-build. Release 1.0 is not out until it passes.
+sets ``patience = 6``. With it, ``make signoff`` and ``make release`` of
+fe835ed both passed on this build (record "Release 1.0").
 
 Two starts came before. At 04:22 ``make signoff`` gave the sign-off
 command ``--release`` and ``--record`` together, which it refuses
