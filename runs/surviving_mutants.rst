@@ -51,3 +51,96 @@ when a clock gate's test pin rises, which its analysis did not finish on
 this design. No rule sets aside mutant 12. Both stay as survivors, within
 the bars. The ``directed`` run grew by 2,932 cycles (11.5%), and all eight
 runs together still take under 5 s.
+
+Seed-1 draw
+-----------
+
+The sign-off command's draw with ``--seed 1`` caught 26 of 30 mutants and 19
+of 20 control mutants with the bench of ff16baa. Five survived. We added a
+directed case for each from the specification and the interface note, and
+ran the ``directed`` test on the command's mutant netlist of that draw
+rebuilt with the new bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect at the ports
+     - Test
+     - Result
+   * - 5, ``> 3`` read as ``> 2`` in the syndrome weight test of lane 3,
+       way 1
+     - An odd ECC_INJECT pattern with three Hamming bits gives the syndrome
+       of one data bit, which must be reported as corrected. Lane 3 reports
+       it as uncorrectable for an entry in way 1.
+     - ``ecc_weights``: patterns 0x83 and 0x07 in both ways, read on each
+       lane alone, expect ECC_STATUS.corrected and the page's slot
+     - Caught: ``MISS ... ECC_INJECT 07 way 1: ECC_STATUS 00002702 after a
+       read of slot 39 on lane 3, expected a corrected error``
+   * - 11, clock inverted at the read clock of lane 2's dirty-line SRAM
+     - None in the functional mode. Address and enable of a round read are
+       steady from the edge before the read edge R, and round reads are at
+       least four edges apart, so the SRAM reads the same word at the
+       falling edge before R. The round mask takes it only at R+1.
+     - ``round_pairs``: eight pages whose copy-dones arrive on consecutive
+       cycles, each written on every lane, must recopy exactly their own
+       lines
+     - Survives. In the ``directed`` run the SRAM's read data changed 1,181
+       times, each 0.625 ns early with the same value, and the run's
+       results matched those without the mutant
+   * - 13, bit 6 of the sequence stuck at 0 where agent 22 is set to one
+       below a new broadcast
+     - An idle agent 22 that receives a broadcast with bit 6 of its
+       sequence set looks 65 behind, so a head that it has acknowledged
+       does not retire until it acknowledges the entry behind
+     - ``idle_agents``: a head acknowledged last by one agent while all
+       others owe the entry behind it, in each quarter of the sequence space
+     - Caught: ``MISS ... head to every agent at 68 not retired 8 cycles
+       after its last acknowledgment``
+   * - 18, slot 24's new-frame flop, bit 21 inverted
+     - A MIGRATE into the new frame of a page in slot 24 (set 12, way 0)
+       is not seen as a conflict
+     - ``frame_slots``: every slot in flight, a MIGRATE into each new frame
+       and out of each old frame must return CONFLICT
+     - Caught: ``MISS ... into the new frame of frame slot 24 ... accepted,
+       expected CONFLICT``
+   * - 108 (control), cancellation loaded while a commit is possible
+     - When a commit and a cancellation meet at the table write port, the
+       cancellation is counted but its slot is not freed, so it is
+       cancelled again with a second completion
+     - ``commit_cancel``: a retirement and a copy-done error released at 13
+       offsets, then every cancelled frame migrated again
+     - Caught: ``MISS ... completion 6d400001027a3872 matches no
+       outstanding command``
+
+Mutant 11 is a read-clock twin of mutant 12 and stays a survivor. With no
+mutant on, every bench run passes. The sign-off command's own run of the
+seed-1 draw with the new bench:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1569 s
+           note: all: set aside by rule, without proof, and redrawn: 12. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 11 (all): rtl/sram_dirty.sv:13: g_lane[0].u_lane.g_way[0].u_table.clk inverted at pin rclk of u_dirty.g_lane[2].u_dirty.u_macro
+
+That is 96.7% of the drawn mutants (29 of 30) and 100% of the control
+mutants (20 of 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Wall time before (s)
+     - Wall time after (s)
+   * - ``directed``
+     - 28,356
+     - 40,197
+     - 1.65
+     - 2.82
+   * - all eight runs
+     - 54,934
+     - 66,775
+     - 4.15
+     - 5.16
