@@ -144,3 +144,23 @@ mutants (20 of 20).
      - 66,775
      - 4.15
      - 5.16
+
+The default draw with the new bench (``--only mutants,coverage,bench``)
+still catches 28 of 30 and 20 of 20, with mutants 7 and 12 as its
+survivors. Branch coverage rose from 99.4% to 99.7%, and the bench
+figures in ``runs/signoff.csv`` (workload cycles, commits, lookups per
+cycle) did not change:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 1211 s
+   PASS  coverage     3 of 3 items passed, 1216 s
+   PASS  mutants      2 of 2 items passed, 2578 s
+           note: survivor 7 (all): rtl/clock_gate.sv:9: g_lane[0].u_lane.g_way[0].u_table.clk inverted at pin CLK of u_ctrl.g_slot_frames[10].u_gate.u_icg
+           note: survivor 12 (all): rtl/sram_dirty.sv:13: g_lane[0].u_lane.g_way[0].u_table.clk inverted at pin wclk of u_dirty.g_lane[0].u_dirty.u_macro
+
+The ECC case rests on one reading of the interface note. It calls odd
+patterns with two or three Hamming bits miscorrected, and we take that to
+mean a corrected error in ECC_STATUS, as for any single-bit syndrome. The
+note also says that these patterns are not used for injection, so a host
+never meets the case.
