@@ -225,7 +225,8 @@ sign-off's DRC and LVS on closure run 4.
        change of the floorplan stage.
      - ``make check_grid_fault`` (a 1.5 um strap stops the cut with
        FLW-0891); sign-off's DRC and IR on the cut block: DRC clean (80 of 400 windows), 2.02% and 1.96%
-       (record "Sign-off and first release run").
+       (record "Sign-off and first release run"); eleven more DRC draws clean, 305 windows in all
+       (record "DRC on further windows").
    * - C6
      - An extraction in the session of the repair after routing orders
        every net's wire in place. When the repair changes no net, those
