@@ -21,6 +21,7 @@ module lookup_lane
   // L2 REPORT
   output logic                  report_write,
   output logic [6:0]            report_slot,
+  output logic [1:0]            report_blind,
   output logic                  ecc_corrected,
   output logic                  ecc_uncorrectable,
   output logic [6:0]            ecc_slot,
@@ -154,13 +155,20 @@ module lookup_lane
     l2_error_way <= ~(way_corrected[0] | way_uncorrectable[0]);
   end
 
+  // A write that hits neither way cannot tell whether an uncorrectable way
+  // holds its page, so that way's slot is reported as blind and its page is
+  // kept from committing.
+  logic [1:0] l2_blind;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_write_hit      <= 1'b0;
+      l2_blind          <= 2'b00;
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
       l2_write_hit      <= l1_valid & (|way_hit) & l1_hdr[40];
+      l2_blind          <= {2{l1_valid & ~(|way_hit) & l1_hdr[40]}} & way_uncorrectable;
       ecc_corrected     <= l1_valid & (|way_corrected);
       ecc_uncorrectable <= l1_valid & (|way_uncorrectable);
     end
@@ -168,6 +176,7 @@ module lookup_lane
 
   assign report_write = l2_write_hit;
   assign report_slot  = {l2_hdr[17:12], l2_way};
+  assign report_blind = l2_blind;
   assign ecc_slot     = {l2_hdr[17:12], l2_error_way};
 
   // L3 WINDOW MERGE

@@ -25,6 +25,7 @@ module migration_ctrl
   // LANES
   input  logic [LANES-1:0]             report_write,
   input  logic [LANES-1:0][6:0]        report_slot,
+  input  logic [LANES-1:0][1:0]        report_blind,
   output logic [SLOTS-1:0]             slot_written,
   output logic [1:0][1:0]              table_write_enable,
   output logic [1:0][5:0]              table_write_set,
@@ -82,6 +83,7 @@ module migration_ctrl
   logic [SLOTS-1:0] read_vector;
   logic [SLOTS-1:0] ready_vector;
   logic [SLOTS-1:0] cancel_vector;
+  logic [SLOTS-1:0] slot_blind;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -121,6 +123,31 @@ module migration_ctrl
     hit = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       hit = hit | (report_write[lane] & (report_slot[lane] == slot));
+    end
+    return hit;
+  endfunction
+
+  // BLIND REPORTS
+  // A slot whose table entry a write lookup read as uncorrectable may have
+  // missed that write, so its page is cancelled instead of committed.
+  logic [SLOTS-1:0] blind_now;
+
+  always_comb begin
+    blind_now = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int way = 0; way < 2; way++) begin
+        if (report_blind[lane][way]) begin
+          blind_now[{report_slot[lane][6:1], 1'(way)}] = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic logic blind_reported_now(input logic [6:0] slot);
+    logic hit;
+    hit = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      hit = hit | (report_blind[lane][slot[0]] & (report_slot[lane][6:1] == slot[6:1]));
     end
     return hit;
   endfunction
@@ -568,6 +595,7 @@ module migration_ctrl
   logic        round_dirty;
   logic        round_written;
   logic        round_limit;
+  logic        round_blind;
   slot_state_t round_next;
 
   assign read_choice   = first_set(read_vector);
@@ -576,9 +604,12 @@ module migration_ctrl
   assign round_written = round_rewritten | reported_now(round_slot);
   assign round_count   = (slot_rounds[round_slot] == 4'd15) ? 4'd15 : slot_rounds[round_slot] + 4'd1;
   assign round_limit   = round_count >= max_rounds;
+  assign round_blind   = slot_blind[round_slot] | blind_reported_now(round_slot);
 
   always_comb begin
-    if (!round_dirty && !round_written) begin
+    if (round_blind) begin
+      round_next = SLOT_CANCEL;
+    end else if (!round_dirty && !round_written) begin
       round_next = SLOT_READY;
     end else if (round_limit) begin
       round_next = SLOT_CANCEL;
@@ -756,8 +787,8 @@ module migration_ctrl
   assign ready_choice        = first_set(ready_vector);
   assign commit_alive        = ready_vector[commit_slot];
   assign info_commit_request = commit_state == COMMIT_INFO;
-  assign commit_possible     = (commit_state == COMMIT_ARMED) & commit_alive & ~commit_reserved & ~window_full & ~reported_now(commit_slot);
-  assign commit_fire         = commit_reserved & ~reported_now(commit_slot);
+  assign commit_possible     = (commit_state == COMMIT_ARMED) & commit_alive & ~commit_reserved & ~window_full & ~reported_now(commit_slot) & ~blind_reported_now(commit_slot);
+  assign commit_fire         = commit_reserved & ~reported_now(commit_slot) & ~blind_reported_now(commit_slot);
   assign insert_enable       = commit_fire;
   assign commit_event        = commit_fire;
 
@@ -916,7 +947,7 @@ module migration_ctrl
           end
           SLOT_BUSY: begin
             if (done_transfer && done_last && done_select[s]) begin
-              state <= slot_state_t'((slot_error[s] || done_error) ? SLOT_CANCEL : SLOT_READ);
+              state <= slot_state_t'((slot_error[s] || done_error || slot_blind[s] || blind_now[s]) ? SLOT_CANCEL : SLOT_READ);
             end
           end
           SLOT_READ: begin
@@ -932,6 +963,8 @@ module migration_ctrl
           SLOT_READY: begin
             if (commit_fire && commit_select[s]) begin
               state <= SLOT_FREE;
+            end else if (blind_now[s]) begin
+              state <= SLOT_CANCEL;
             end else if (written_now[s]) begin
               state <= slot_state_t'((slot_rounds[s] >= max_rounds) ? SLOT_CANCEL : SLOT_READ);
             end
@@ -946,6 +979,14 @@ module migration_ctrl
     end
 
     assign slot_state[s] = state;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || state == SLOT_FREE) begin
+        slot_blind[s] <= 1'b0;
+      end else if (blind_now[s]) begin
+        slot_blind[s] <= 1'b1;
+      end
+    end
   end
 
   // PAGES IN FLIGHT

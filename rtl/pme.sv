@@ -101,6 +101,7 @@ module pme #(
   logic [1:0][63:0]                                   table_write_data;
   logic [pme_pkg::LANES-1:0]                          report_write;
   logic [pme_pkg::LANES-1:0][6:0]                     report_slot;
+  logic [pme_pkg::LANES-1:0][1:0]                     report_blind;
   logic [pme_pkg::LANES-1:0]                          ecc_corrected;
   logic [pme_pkg::LANES-1:0]                          ecc_uncorrectable;
   logic [pme_pkg::LANES-1:0][6:0]                     ecc_slot;
@@ -126,6 +127,7 @@ module pme #(
       .table_write_data   (table_write_data[lane/2]),
       .report_write       (report_write[lane]),
       .report_slot        (report_slot[lane]),
+      .report_blind       (report_blind[lane]),
       .ecc_corrected      (ecc_corrected[lane]),
       .ecc_uncorrectable  (ecc_uncorrectable[lane]),
       .ecc_slot           (ecc_slot[lane]),
@@ -324,6 +326,7 @@ module pme #(
     .copy_done_ready    (copy_done_ready),
     .report_write       (report_write),
     .report_slot        (report_slot),
+    .report_blind       (report_blind),
     .slot_written       (slot_written),
     .table_write_enable (table_write_enable),
     .table_write_set    (table_write_set),
