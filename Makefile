@@ -299,6 +299,9 @@ check_faults:
 	grep -q '^chain 14 .*FAIL' $(FAULT_DIR)/scan_shift.log
 	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --only gate --define FOUR_STATE_UNDRIVEN --work $(FAULT_DIR)/four_state > $(FAULT_DIR)/four_state.log
 	grep -q 'inv_valid is z' $(FAULT_DIR)/four_state.log
+	! RESET_LEAD=-400 CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=FF CLOCK_MODE=func \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FAULT_DIR)/reset_release.log
+	grep -q 'FAIL: [0-9]* synchronizer pins released later' $(FAULT_DIR)/reset_release.log
 	mkdir -p $(FAULT_DIR)/reorder/results/asap7/pme/base
 	cp $(RESULTS)/4_1_cts_tree.odb $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.odb
 	cp $(RESULTS)/4_cts.sdc $(FAULT_DIR)/reorder/results/asap7/pme/base/4_cts.sdc

@@ -93,14 +93,15 @@ set_input_delay {*}$fab -max $test_fab -add_delay [get_ports {scan_en test_mode}
 set_input_delay {*}$fab -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # RESETS
-# rst_core_n asserts asynchronously and is released through a two-flop synchronizer on clk_core, so its
-# path is bounded to one clk_core period and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
+# A reset pin that rises at least 100 ps before a clock edge at its clock port must release the synchronizer's first
+# stage at that edge. The bound ignores latency, so it is 100 ps plus the least clock latency that the synchronizer
+# is given at FF, 150 ps on clk_core and 100 ps on clk_fab. make reset_release reads the lead with the latency
+# counted on the routed block.
+set_max_delay 250 -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n: its release is resampled by the synchronizer, so no hold relation to clk_core exists.
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_fab_n asserts asynchronously and is released through a two-flop synchronizer on clk_fab, so its
-# path is bounded to one clk_fab period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_fab_n]
+# rst_fab_n: the same rule on clk_fab.
+set_max_delay 200 -ignore_clock_latency -from [get_ports rst_fab_n]
 # rst_fab_n: its release is resampled by the synchronizer, so no hold relation to clk_fab exists.
 set_false_path -hold -from [get_ports rst_fab_n]

@@ -300,3 +300,33 @@ if {$listing ne ""} {
   close $channel
   puts "\n  listing of [llength $records] sink clock pins: $listing"
 }
+
+# RESET RELEASE
+# A reset pin that rises the lead (100 ps) before an edge at its clock port must release the synchronizer's first
+# stage at that edge. The SDC bound ignores latency, so the release is timed again here with the capture latency
+# counted: the path and the recovery time must fit within the lead plus the clock latency at the flop.
+set lead [expr {[info exists ::env(RESET_LEAD)] ? $::env(RESET_LEAD) : 100}]
+puts "\nreset release with a lead of $lead $unit before the edge at the clock port"
+puts [format "  %-10s %9s  %s" port slack "endpoint"]
+set late_release 0
+foreach port {rst_core_n rst_fab_n} {
+  set_max_delay $lead -from [get_ports $port]
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 10 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    fail "no timed path from $port"
+  }
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+      fail "no slack from $port to [get_full_name [get_property $end endpoint]]"
+    }
+    puts [format "  %-10s %9.1f  %s" $port $slack [get_full_name [get_property $end endpoint]]]
+    if {$slack < 0} {
+      incr late_release
+    }
+  }
+  report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded -digits 1
+}
+if {$late_release} {
+  fail "$late_release synchronizer pins released later than the edge after the lead"
+}
