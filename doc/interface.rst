@@ -95,7 +95,8 @@ driven from a register, except the two ready outputs noted below.
 
 Valid/ready interfaces transfer a word at each rising edge at which both valid
 and ready are high. A source keeps valid high and its data unchanged until the
-transfer. ``cmd_req_ready`` and ``copy_done_ready`` also fall as soon as
+transfer, except for a command offered during a core reset (Resets).
+``cmd_req_ready`` and ``copy_done_ready`` also fall as soon as
 ``rst_core_n`` falls, because they are gated by the reset synchronizer's
 output.
 
@@ -130,8 +131,8 @@ A request sampled at edge k with ``laneN_req_valid`` high appears at
 ``laneN_rsp_*`` after edge k+4 and is sampled by the scheduler at edge k+5.
 The latency is exactly five cycles, and responses keep request order. In a
 cycle without a response ``laneN_rsp_valid`` is low and ``laneN_rsp_hdr``
-holds the last response (unknown before the first one). The response header
-equals the request header except for bits 39:12:
+holds the last response (unknown before the first one after a core reset).
+The response header equals the request header except for bits 39:12:
 
 1. If the frame is the old frame of a page in the commit window, the frame is
    replaced by the page's new frame.
@@ -263,10 +264,12 @@ Completions wait for ``cmd_cpl_ready``, and everything behind them waits too:
 retirement stops, the window fills and commits stop.
 
 The frame check of a MIGRATE is made against the pages in flight and the
-window as they are at the edge at which the command is decided. A page that
-commits or is cancelled in the same cycles can fall either way, so the order
-is free there. A page is in flight from its allocation until its commit or its
-cancellation, and in the window from its commit until its retirement.
+window as they are at the edge at which the command is decided. A page that is
+cancelled or retires while the command is checked can fall either way, so the
+order is free there. A page that commits meanwhile gives CONFLICT, unless it
+also retires before the command is decided. A page is in flight from its
+allocation until its commit or its cancellation, and in the window from its
+commit until its retirement.
 
 Migration
 ~~~~~~~~~
@@ -274,19 +277,21 @@ Migration
 An accepted MIGRATE (old frame O, new frame P, mask M) runs as follows.
 
 1. The page is allocated at edge A into the lowest free way of set O[5:0].
-   Lookups of O sampled from edge A on follow rule 2.
+   Lookups of O sampled from edge A on follow rule 2. ``cmd_req_ready``
+   rises in the cycle after A.
 2. The page copy request (old O, new P) is offered no earlier than the cycle
    after edge A+4, so that every lookup that missed the new page has left the
    lanes before the copy engine is asked to read.
 3. When every copy request of the page has its copy-done, a round reads the
-   page's dirty lines. Round 1 follows the page copy.
+   page's dirty lines. Round 1 follows the page copy. The time from the last
+   copy-done to the round read is free.
 4. If the round found no dirty line, and no write to the page was recorded
    after the lines that the round read, the page commits at the next edge at
    which no lane records a write to it and the window has room. A write
    recorded in the meantime starts another round.
-5. Otherwise, if this was round ``CONTROL.max_rounds``, the page is cancelled.
-   Else one line recopy is offered for each dirty line, in increasing line
-   order, and the next round follows their copy-dones.
+5. Otherwise, if this was round ``CONTROL.max_rounds`` or a later one, the
+   page is cancelled. Else one line recopy is offered for each dirty line, in
+   increasing line order, and the next round follows their copy-dones.
 6. A page any of whose copy-done reports carried an error is cancelled with
    COPY_ERROR when its outstanding requests are done.
 
@@ -295,7 +300,8 @@ enters the commit window with the next invalidation sequence (0 after reset,
 then increasing by one for each commit, modulo 256). Nothing is recopied for
 a page after its commit, so a post-commit access never meets an outstanding
 recopy. A cancelled page's completion is written once its last copy-done has
-been taken.
+been taken. Its slot is free from the edge that writes its table entries FREE,
+which can come before its completion.
 
 Configuration registers
 -----------------------
@@ -338,17 +344,17 @@ Registers are 32 bits wide and addressed by word. Reset values apply after
      - RW
      - 0
      - 7:0 check bits to invert in the next allocation's table entries,
-       cleared when used
+       cleared when used; other bits read 0
    * - 0x05
      - COUNTS
      - RO
      - 0
      - 15:0 commits; 31:16 cancellations (both wrap)
 
-A configuration write takes effect at the edge at which the command is
-decided, and a read returns the value at that edge. Writing 1 to an
-ECC_STATUS flag clears it, unless an error is seen in the same cycle, which
-wins.
+A configuration write takes effect at the edge at which its completion is
+written, and a read returns the value held before that edge's updates.
+Writing 1 to an ECC_STATUS flag clears it, unless an error is seen in the same
+cycle, which wins. An error of a lookup sampled at edge k is seen at edge k+3.
 
 Table check bits
 ~~~~~~~~~~~~~~~~
@@ -410,24 +416,32 @@ Invalidation and acknowledgment
    * - 27:0
      - Old frame
 
-Each committed page is broadcast once, in commit order, with ``inv_valid``
-high for one cycle and ``inv_mask`` naming its target agents. A broadcast
-leaves only when every agent in its mask holds a credit, and it takes one
-credit from each. Credit counters are 0 after reset, and each agent returns
-its initial credits on ``inv_credit`` after the reset, one per cycle. An
-agent holds at most 15 credits.
+Each committed page is broadcast once, in commit order. A broadcast leaves at
+an edge, after which ``inv_valid`` is high for one cycle and ``inv_mask``
+names its target agents. A broadcast leaves only when every agent in its mask
+holds a credit, and it takes one credit from each. A credit sampled at edge k
+can be spent from edge k+2, so a broadcast that waits only for credits leaves
+at the second edge after the edge that samples the last credit it needs.
+Credit counters are 0 after reset, and each agent returns its initial credits
+on ``inv_credit`` after the reset, one per cycle. An agent holds at most 15
+credits.
 
 Agent A acknowledges each broadcast that it received by raising
 ``ack_valid[A]`` for one cycle with that broadcast's sequence on its byte of
-``ack_seq``, in the order of the broadcasts. The head of the window retires
-once its broadcast has left and every agent in its mask has acknowledged its
-sequence, and its MIGRATE completion is written at that edge. An entry whose
-mask is empty retires once its broadcast has left. The acknowledgment inputs
-are registered and reduced in a pipeline, so an entry retires no earlier
-than four cycles after the edge that samples the last acknowledgment it
-needs, and, with ``cmd_cpl_ready`` high and no other completion waiting, no
-later than eight cycles after it. Sequences compare modulo 256, which is safe because at most 32 pages
-are in the window.
+``ack_seq``, in the order of the broadcasts. An agent may acknowledge, or
+return a credit, at the edge that ends the cycle in which the broadcast is on
+``inv_valid``. An agent acknowledges a sequence only when every request that it
+translated with the old mapping has been sampled by its lane, at the latest at
+the second edge after the one that samples the acknowledgment.
+
+The head of the window retires once its broadcast has left and every agent in
+its mask has acknowledged its sequence, and its MIGRATE completion is written
+at that edge. An entry whose mask is empty retires once its broadcast has
+left. An entry retires at the fifth edge after the latest of the edge that
+samples the last acknowledgment it needs, the edge at which its broadcast
+leaves, and the previous entry's retirement, when the completion register is
+free. Sequences compare modulo 256, which is safe because at most 32 pages are
+in the window.
 
 Resets
 ------
@@ -447,7 +461,8 @@ unchanged.
      - 4 cycles of a running ``clk_core``
      - Every page, window entry, credit, acknowledgment and pending copy is
        dropped. Sequences restart at 0 and registers take their reset values.
-       All valid outputs are low and both readies are low during reset. Table
+       Every valid output is low from the first ``clk_core`` edge after
+       ``rst_core_n`` falls, and both readies are low during reset. Table
        SRAM contents are not cleared but are ignored until rewritten.
    * - ``rst_fab_n``
      - 4 cycles of a running ``clk_fab``
@@ -458,6 +473,9 @@ synchronizer releases at edge E2, and E3 is the first edge at which the
 domain takes a transfer: a lane request or a pass-through word sampled at E3
 is handled, and ``cmd_req_ready`` and ``copy_done_ready`` are high in the
 cycle before E3. A request sampled before E3 is dropped.
+
+While ``rst_core_n`` is low the command source may withdraw or change its
+offer. A command still offered is taken at E3 at the earliest.
 
 A core reset also drops every committed page in the window. Writes that the
 window had already sent to a new frame are then not redirected any more, and
@@ -483,8 +501,8 @@ Further details
 
 These points follow from the implementation and are part of the interface.
 
-- A MIGRATE is checked for DISABLED at its transfer edge. A configuration
-  read or write takes effect at the edge at which its completion is written.
+- A MIGRATE is checked for DISABLED at its transfer edge, ahead of CONFLICT
+  and BUSY.
 - The rounds field counts round reads, saturates at 15 and is 0 when the
   page copy itself failed. ``max_rounds`` is read at each round decision.
   COPY_ERROR reports the page's first error status.
@@ -492,13 +510,10 @@ These points follow from the implementation and are part of the interface.
   cancelled slot is freed. STATUS counts a page in flight from its allocation
   to its commit or its release.
 - A page with an empty mask is still broadcast, with ``inv_mask`` 0.
-  Broadcasts leave at most every other cycle, and a credit returned in a
-  cycle cannot be spent by that cycle's broadcast.
+  Broadcasts leave at most every other cycle.
 - When a broadcast goes to an agent with nothing outstanding and an
   acknowledgment from that agent arrives in the same cycle, the
   acknowledgment is dropped. An agent with nothing outstanding sends none.
-- A head retires five edges after the edge that samples its last needed
-  acknowledgment, when the completion register is free.
 - A copy-done report with no request outstanding is ignored.
 - The page copy is offered at A+7 at the earliest.
 - An entry error is reported for any valid lookup that reads a written entry
@@ -527,7 +542,7 @@ Where requests meet
      - Taken into that round if it is in the lines read, else into the next
        round. It is never lost
    * - Commit, allocation and cancellation need the table write ports in one
-     cycle
+       cycle
      - Commit first, then cancellation, then allocation. The others wait
    * - Copy requests of several pages
      - Offered one per cycle. The order between pages is free
@@ -536,9 +551,10 @@ Where requests meet
        invalidation sequences follow the commit order
    * - Completions of retirement, cancellation and a command in one cycle
      - Retirement first, then cancellation, then the command
-   * - MIGRATE on a frame whose page commits or is cancelled while it is
+   * - MIGRATE on a frame whose page is cancelled or retires while it is
        checked
-     - CONFLICT or accepted; the order is free
+     - CONFLICT or accepted; the order is free. A page that commits meanwhile
+       gives CONFLICT, unless it also retires before the command is decided
    * - An acknowledgment arrives for an agent outside the head's mask
      - Recorded for that agent; the head is not affected
    * - Configuration write to CONTROL.enable while pages are in flight

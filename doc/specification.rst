@@ -185,9 +185,10 @@ Copy-done reports come back in request order. ``migration_ctrl`` keeps a
 32-entry queue of the slot of each outstanding request and a flag for the last
 request of a round, so a report finishes a round when its flag is set. An
 error report marks the slot, which is then cancelled with COPY_ERROR when its
-round finishes. A page whose round ``max_rounds`` read is still dirty is
+round finishes. A page that is still dirty after its last allowed round is
 cancelled with CANCELLED. A cancellation writes FREE into the slot's four
-table entries, frees the slot and writes the completion.
+table entries, which frees the slot, and its completion can come later
+(interface note, Migration).
 
 Only one slot issues recopies at a time. Its dirty-line mask is held in a
 64-bit register and one recopy per dirty line leaves per accepted cycle, in
@@ -232,7 +233,8 @@ Invalidation and retirement
 The window is a circular buffer of ``COMMIT_DEPTH`` entries. Each holds the
 old and new frame, the invalidation sequence, the target mask, a flag that its
 broadcast has left, and the completion fields. Broadcasts leave in window
-order, each when every agent in its mask holds a credit.
+order under the credit rule of the interface note (Invalidation and
+acknowledgment).
 
 ``inval_unit`` keeps, per agent, the last sequence sent and the last sequence
 acknowledged. When a broadcast goes to an agent with nothing outstanding, its
@@ -270,9 +272,9 @@ Completions
 -----------
 
 One completion register feeds ``cmd_cpl_*``. Retirement has priority over
-cancellation, which has priority over a command's own completion. A command
-holds ``cmd_req_ready`` low until its completion is written or its page is
-allocated.
+cancellation, which has priority over a command's own completion. The
+interface note gives when ``cmd_req_ready`` rises again after a command
+(Command handling, Migration).
 
 Clocks, resets and test
 -----------------------
