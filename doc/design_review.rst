@@ -9,7 +9,9 @@ R10 come from the first review and S1 to S5 from the second. C1 to C4 are
 changes of the clock structure, the power grid and the flow made during
 closure, with their failing cases and runs, C5 and C6 findings of
 sign-off's DRC and LVS on closure run 4, C7 the finding of a clean
-checkout of release 1.0, and C8 a finding of closure run 5's tree.
+checkout of release 1.0, C8 a finding of closure run 5's tree, and C9 and
+C10 findings of reading the design against requirement 7 and the reset
+rules of the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,8 @@ checkout of release 1.0, and C8 a finding of closure run 5's tree.
        command is taken by a ready output that stays high into a reset.
      - medium
      - Ready outputs are gated by the synchronizer's output. The interface
-       note names E3 as the first accepting edge.
+       note names E3 as the first accepting edge, for a reset pin that
+       rises at least 100 ps before E1 (C10).
      - ``test=reset``: requests at E2, E3 and E4, and readies at a reset
        asserted mid-cycle
    * - R6
@@ -277,3 +280,29 @@ checkout of release 1.0, and C8 a finding of closure run 5's tree.
        between clock leaves; the global route now repairs scan inputs to
        12 ps, and the chains follow the leaves' locations (record "Closure
        run 5", hold at the extraction). Not yet built.
+   * - C9
+     - An uncorrectable table entry was taken out of the lane's hit. A
+       write to line 33 of a page under copy, after its page copy had read
+       the line, set no dirty bit and sent no write report, so the page
+       committed with status OK and its new frame lacked the write.
+     - high
+     - A write that hits neither way reports each uncorrectable way of its
+       set as blind. A blind report stops the commit in the same cycle as a
+       write report, and a page reported blind while in flight is cancelled
+       once its outstanding copies are done (interface note, Table check
+       bits).
+     - ``test=directed`` case blind write; the random runs inject
+       uncorrectable entries and the reference model cancels their pages
+   * - C10
+     - The reset pins were bounded to one period with the clock latency
+       ignored. A 400 ps path met that bound, yet a pin that rose 100 ps
+       before E1 reached the first stage after E1 arrived there, so the
+       release came at E3 or E4, and a lane request or an agent's first
+       credit at E3 was lost.
+     - medium
+     - Each reset pin's path to its synchronizer is bounded to 100 ps plus
+       the least clock latency that the synchronizer is given (250 ps on
+       ``rst_core_n``, 200 ps on ``rst_fab_n``), in both modes.
+     - ``make clock_report`` times the 100 ps lead with the latency counted,
+       at SS, TT and FF in both modes, on the routed block, and fails on a
+       planted lead of -400 ps (``make check_faults``)

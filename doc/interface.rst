@@ -362,8 +362,15 @@ Table check bits
 Each table entry carries eight SECDED check bits. A lookup that reads an entry
 with one bit in error uses the corrected entry and sets
 ``ECC_STATUS.corrected``. An entry with two bits in error is treated as a miss
-and sets ``ECC_STATUS.uncorrectable``, so writes to that page are then not
-recorded. ECC_INJECT inverts check bits in all four lanes' copies of the next
+and sets ``ECC_STATUS.uncorrectable``. A write that hits neither way of its set
+reports each way with an uncorrectable entry as blind, because its tag cannot
+be compared. A page reported blind while in flight never commits. A blind
+report at its commit edge stops the commit as a write report does, and the
+page is cancelled once its outstanding copies are done: its table entries are
+written FREE, its mapping never changes and its completion is MIGRATE with
+status CANCELLED (COPY_ERROR where a copy-done reported an error). A write to
+another frame of the same set that misses also cancels the page. A write that
+hits the other way is recorded against that way's page only. ECC_INJECT inverts check bits in all four lanes' copies of the next
 allocated page, until the page's commit or cancellation rewrites it. Bits 6:0
 of ECC_INJECT are the seven Hamming check bits and bit 7 the overall parity
 bit. Let h be the number of inverted Hamming bits and p the inverted parity
@@ -468,7 +475,8 @@ unchanged.
      - 4 cycles of a running ``clk_fab``
      - Both pass-through stages are cleared to 0 in both directions.
 
-When the reset pin rises at least 100 ps before edge E1 of its clock, the
+When the reset pin rises at least 100 ps before edge E1 of its clock, both at
+the block's pins, the
 synchronizer releases at edge E2, and E3 is the first edge at which the
 domain takes a transfer: a lane request or a pass-through word sampled at E3
 is handled, and ``cmd_req_ready`` and ``copy_done_ready`` are high in the

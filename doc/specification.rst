@@ -103,8 +103,8 @@ Lookup pipeline
        register and the slot flags of the set are sampled.
    * - L2
      - SRAM data, check-bit decode and correction, tag compare on both ways.
-       The result (hit, slot, COPYING, write) is registered at edge k+2 and
-       reported to ``migration_ctrl``.
+       The result (hit, slot, COPYING, write) and the blind ways are
+       registered at edge k+2 and reported to ``migration_ctrl``.
    * - L3
      - Window search on the registered frame and merge, registered at edge
        k+3. A COPYING write hit sends valid, slot and line (14 bits) to
@@ -118,6 +118,17 @@ syndrome, the correction and a 22-bit compare, within 1,250 - 35 ps less the
 register's setup. Moving the window search into L3 keeps the CAM off that
 path, and it also means that the commit decision reads the lanes' write hits
 from registers.
+
+An uncorrectable entry is a miss, but its tag cannot be compared, so it may
+hold the page of a write that then goes unrecorded. A write that hits neither
+way therefore reports each uncorrectable way as blind, beside the write
+report and with its timing. ``migration_ctrl`` keeps a blind flag per slot
+from allocation to FREE. A blind report at the commit edge withholds the
+commit as a write report does, and a blind page goes to CANCEL at its last
+copy-done, at its round decision, or at once when it waits to commit, so that
+nothing is outstanding when its slot is freed. Every page of the set that
+meets the bad entry is cancelled, including a page whose frame the write
+never touched (interface note, Table check bits).
 
 Dirty tracking
 --------------
@@ -285,6 +296,16 @@ flops that assert asynchronously and release on their own clock. Every other
 flop has a synchronous reset or none, which lets the ASAP7 scan flop, which has
 no reset pin, replace every register. The ready outputs are gated by the
 synchronizer's output, so they fall as soon as a reset starts.
+
+The release edge that the interface note promises for a pin rising 100 ps
+before E1 holds when the path from the pin to the first stage, plus its
+recovery time, is within 100 ps plus the clock latency at that flop. The SDC
+bound ignores latency, as sign-off requires of an asynchronous input, so it
+is 100 ps plus the least latency that the synchronizer is given at FF: 150 ps
+on ``clk_core`` and 100 ps on ``clk_fab`` (the tree gives the port registers
+213 ps and 140 ps at FF in closure run 4), which makes 250 ps and 200 ps in
+both modes. ``make clock_report`` times the lead on the routed block with the
+latency counted.
 
 The minimum reset length of 4 cycles of the domain's clock covers the two
 synchronizer stages and one edge of every synchronously reset register. No
