@@ -133,21 +133,29 @@ module migration_ctrl
   logic [SLOTS-1:0] blind_now;
 
   always_comb begin
+    logic [1:0] ways;
+    logic [6:0] reported;
     blind_now = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      ways     = report_blind[lane];
+      reported = report_slot[lane];
       for (int way = 0; way < 2; way++) begin
-        if (report_blind[lane][way]) begin
-          blind_now[{report_slot[lane][6:1], 1'(way)}] = 1'b1;
+        if (ways[way]) begin
+          blind_now[{reported[6:1], 1'(way)}] = 1'b1;
         end
       end
     end
   end
 
   function automatic logic blind_reported_now(input logic [6:0] slot);
-    logic hit;
+    logic       hit;
+    logic [1:0] ways;
+    logic [6:0] reported;
     hit = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      hit = hit | (report_blind[lane][slot[0]] & (report_slot[lane][6:1] == slot[6:1]));
+      ways     = report_blind[lane];
+      reported = report_slot[lane];
+      hit      = hit | (ways[slot[0]] & (reported[6:1] == slot[6:1]));
     end
     return hit;
   endfunction
