@@ -231,6 +231,16 @@ standard-cell, tap and macro area over the core.
        stacks from the 16th to the 20th)
      - 18,719 um2 of cells after the tree
 
+   * - :doc:`closure_run_6` (clean checkout of c9fa482, one start)
+     - sign-off of the routed block; the repair after routing changed
+       nothing
+     - +11.5 (sign-off, worst mode and corner)
+     - 0
+     - +2.5 at FF (sign-off)
+     - 86 (first global route)
+     - 0 (router's check after 14 iterations, none past the 13th)
+     - 19,409.5 um2 of cells (sign-off)
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`, :doc:`drc_draws`.
