@@ -291,7 +291,7 @@ rules of the interface note.
        write report, and a page reported blind while in flight is cancelled
        once its outstanding copies are done (interface note, Table check
        bits).
-     - ``test=directed`` case blind write; the random runs inject
+     - ``test=directed`` case ``blind_write``; the random runs inject
        uncorrectable entries and the reference model cancels their pages
    * - C10
      - The reset pins were bounded to one period with the clock latency
