@@ -83,7 +83,10 @@ checkout held the bench from before its reference model learned the blind
 cancellation (random runs: "migrate 20 CANCELLED after 0 rounds, expected
 5..5"). Those four checks were run again on a checkout of 3a26ff1, whose
 bench has the model and the directed case, on the same build (``--out
-build/signoff/function2``). Of the project's own checks, the reset release
+build/signoff/function2``): design, bench (12 of 12), coverage, mutants
+(survivors 7 and 12 only, as listed before) and gate-level simulation (16 of
+16) all passed. The bench also passed 12 of 12 on the RTL after the Icarus
+rewrite. Of the project's own checks, the reset release
 passed at every corner and mode (worst lead slack +261.7 ps on
 ``rst_core_n``, FF), and ``make four_state`` failed because Icarus refused
 the variable lane index in the blind decode, since rewritten without a
