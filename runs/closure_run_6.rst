@@ -1,6 +1,11 @@
 Closure run 6
 =============
 
+.. image:: layout_closure_run_6.png
+   :width: 450
+
+The picture (``make picture`` with ``PICTURE_STAGE=6_final``, on this build) shows the registers by unit.
+
 Closure run 6 is the first build of the leaf-ordered scan chains, the 12 ps
 scan hold margin at global route, the lanes' blind reports and the reset
 release bound. It began as a clean checkout of c1e24d5 with an empty home on
