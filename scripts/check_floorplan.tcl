@@ -41,9 +41,10 @@ set core_height [expr {$core_uy - $core_ly}]
 
 # UTILIZATION AND ASPECT
 # The outline was sized at exactly the target from the synthesized and scan-replaced netlist of the RTL freeze,
-# and is fixed since. Taps, port buffers, the scan-enable trees and the copies of split clock gates then add
-# area, so the placed design may sit up to 3.5 points above the target and 1 below it. The split gates alone
-# take about 1.1 points (some 1,400 copies of 0.26 um2).
+# and is fixed since. The logic added after the freeze, the lanes' blind reports, may take the synthesized cells
+# up to a point above the target, as the floorplan stage accepts. Taps, port buffers, the scan-enable trees and
+# the copies of split clock gates then add area, so the placed design may sit up to 4.5 points above the target
+# and 1 below it. The split gates alone take about 1.1 points (some 1,400 copies of 0.26 um2).
 set target [setting CORE_UTILIZATION_TARGET]
 set area 0.0
 foreach inst [$block getInsts] {
@@ -51,8 +52,8 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / $core_width / $core_height}]
-check [expr {$utilization >= $target - 0.01 && $utilization <= $target + 0.035}] \
-  [format "utilization %.1f%% (target %.0f%%, -1 to +3.5 points)" [expr {100 * $utilization}] [expr {100 * $target}]]
+check [expr {$utilization >= $target - 0.01 && $utilization <= $target + 0.045}] \
+  [format "utilization %.1f%% (target %.0f%%, -1 to +4.5 points)" [expr {100 * $utilization}] [expr {100 * $target}]]
 set aspect [expr {$core_width / $core_height}]
 check [expr {abs($aspect - [setting CORE_ASPECT_TARGET]) <= 0.01}] [format "aspect ratio %.3f" $aspect]
 
