@@ -64,7 +64,14 @@ Violations after each iteration of the detailed route:
 
 The route met the bar of no violation past the tenth iteration only in
 part: 23 were left after the tenth and two after the twelfth, and it was
-clean at the fourteenth. Where they lay was not read. The global route still
+clean at the fourteenth. The router's report after the tenth iteration
+(read with ``scripts/route_spots.py``) puts the 23 in twelve 10 um squares, at
+most four in one, on M3 (14), M2 (7), M4 and V3. Eleven are M3 shorts or
+spacing against VDD or VSS, at x 93.7 to 94.1 and 147.7 to 148.2 um: the via
+stacks under the M5 supply straps at x 93.2 to 94.6 and 147.2 to 148.6 um,
+over the gaps between the two table SRAMs of lane 1 and of lane 2, at y 47 to
+55 and 91 to 113 um. The other twelve
+are signal-to-signal, spread over the core. The global route still
 left 1,486 endpoints under its scan hold margin (RSZ-0064), and the
 extraction's worst hold, +2.50 ps, is above 0, so the repair after routing
 added no buffer, swapped no cell and routed nothing again.
