@@ -6,16 +6,16 @@ pme,bench_lookups_per_cycle,4
 pme,bench_lost_writes,0
 pme,bench_max_lookup_latency,5
 pme,bench_window_full_cycles,0
-pme,cell_area_um2,19324.2
+pme,cell_area_um2,19441.1
 pme,core_area_um2,36407
 pme,die_area_um2,38119.8
 pme,excepted_endpoints,16
 pme,exceptions,12
-pme,hold_slack_ns,0.000122
-pme,max_delays_ns,12.25
+pme,hold_slack_ns,0.002722
+pme,max_delays_ns,0.45
 pme,period_ns,1.25
-pme,power_mw,127.412
-pme,setup_slack_ns,0.013766
-pme,synth_cells,101817
-pme,timed_endpoints,98410
-pme,wire_length_um,1.46644e+06
+pme,power_mw,128.279
+pme,setup_slack_ns,0.033573
+pme,synth_cells,103173
+pme,timed_endpoints,99290
+pme,wire_length_um,1.32279e+06
