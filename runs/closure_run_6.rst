@@ -64,8 +64,9 @@ Violations after each iteration of the detailed route:
 
 The route met the bar of no violation past the tenth iteration only in
 part: 23 were left after the tenth and two after the twelfth, and it was
-clean at the fourteenth. The router's report after the tenth iteration
-(read with ``scripts/route_spots.py``) puts the 23 in twelve 10 um squares, at
+clean at the fourteenth. The router's report of its iteration 10, the
+eleventh, which left 23 as the tenth did (read with
+``scripts/route_spots.py``), puts them in twelve 10 um squares, at
 most four in one, on M3 (14), M2 (7), M4 and V3. Eleven are M3 shorts or
 spacing against VDD or VSS, at x 93.7 to 94.1 and 147.7 to 148.2 um: the via
 stacks under the M5 supply straps at x 93.2 to 94.6 and 147.2 to 148.6 um,

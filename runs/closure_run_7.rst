@@ -58,8 +58,18 @@ Violations after each iteration of the detailed route:
    82115 24964 22703 2297 497 178 83 38 24 23 20 20 1 1 0
 
 The route was clean at the fifteenth iteration, with 23 violations after
-the tenth, so the bar of none past the tenth is not met again. Their
-locations were not read on this build. The repair after routing found no
+the tenth, so the bar of none past the tenth is not met again. The
+router's report of its iteration 10, the eleventh (20 violations, read with
+``scripts/route_spots.py``), has 18 on M3 and 2 on M2, at most three in one
+10 um square. Eighteen are M3 shorts or spacing against VDD or VSS, at x
+83.0 to 83.4, 94.1, 115.3 to 115.8, 126.2, 136.9 to 137.4, 158.5 to 158.9,
+169.4 to 169.8 and 180.2 to 180.6 um: the 10.8 um pitch of the core's M5
+strap pairs, whose stacks of VIA23 and VIA34 down to each M2 rail leave M3
+and M4 pads under them (``flow/pdn.tcl``). They lie in the logic between the
+SRAM rows, at y 29 to 55 and 101 to 119 um, none beside a macro. The two
+on M2 are between signals at the same spot as one of them. So the last
+violations of the route sit at the supply via stacks across the core, as
+in closure runs 3 and 5, and not at one spot. The repair after routing found no
 setup or hold violation at its extraction (``vt_hold: 0 swaps in 1 passes,
 1 endpoints left under 3 ps``), changed no cell and routed nothing again.
 
