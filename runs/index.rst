@@ -253,6 +253,17 @@ standard-cell, tap and macro area over the core.
        clean on 80 windows, LVS and routing clean
      - 19,441.1 um2 of cells (sign-off)
 
+   * - :doc:`release_1_1` (closure run 7's build, 52985ab, release 1.1)
+     - ``make signoff``: SIGNOFF PASS; ``make release``: SIGNOFF PASS
+       (29 checks, record compared)
+     - +33.6 at SS (sign-off)
+     - 0
+     - +2.72 at FF (sign-off)
+     - 81 (first global route)
+     - 0 (router's check after 15 iterations, 23 after the tenth); deck
+       clean on 80 windows, LVS and routing clean
+     - 19,441.1 um2 of cells (sign-off)
+
 Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
 :doc:`surviving_mutants`, :doc:`drc_draws`.
