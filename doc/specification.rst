@@ -302,8 +302,8 @@ before E1 holds when the path from the pin to the first stage, plus its
 recovery time, is within 100 ps plus the clock latency at that flop. The SDC
 bound ignores latency, as sign-off requires of an asynchronous input, so it
 is 100 ps plus the least latency that the synchronizer is given at FF: 150 ps
-on ``clk_core`` and 100 ps on ``clk_fab`` (the tree gives the port registers
-213 ps and 140 ps at FF in closure run 4), which makes 250 ps and 200 ps in
+on ``clk_core`` and 100 ps on ``clk_fab`` (the tree gives the registers
+at least 195.7 ps and 144.4 ps at FF in closure run 7), which makes 250 ps and 200 ps in
 both modes. ``make clock_report`` times the lead on the routed block with the
 latency counted.
 
