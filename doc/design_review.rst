@@ -306,4 +306,4 @@ rules of the interface note.
      - ``make clock_report`` times the 100 ps lead with the latency counted,
        at SS, TT and FF in both modes, on the routed block, and fails on a
        planted lead of -400 ps (``make check_faults``); on closure run 7
-       the least slack was +237.3 ps (``rst_core_n``)
+       the least slack was +237.3 ps (``rst_fab_n``, FF)

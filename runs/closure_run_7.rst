@@ -106,7 +106,7 @@ Figures from its report:
 
 Every own check of ``make signoff`` passed (the make exited 0), and each
 planted fault failed for its reason. The reset release at a lead of 100 ps
-had its least slack, +237.3 ps, at ``rst_core_n`` (``make clock_report``);
+had its least slack, +237.3 ps, at ``rst_fab_n`` (FF) (``make clock_report``);
 ``make four_state`` passed on the gate netlist.
 
 What is not met
