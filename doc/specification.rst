@@ -467,3 +467,14 @@ Changes after the freeze:
        Synthesis gives 101,830 cells (17,314.3 um2), against 100,990
        (17,226.8 um2) before and 17,368.6 um2 with a packed array and no
        shared decodes. The outline is unchanged.
+   * - Each lane reports the uncorrectable ways of a write that hits
+       neither way as blind (``report_blind`` of ``lookup_lane``, wired
+       through ``pme``), and ``migration_ctrl`` cancels such a page instead
+       of committing it (Lookup pipeline)
+     - A write to a page with an uncorrectable table entry was not recorded,
+       since the entry was taken out of the hit, and the page committed
+       without the write. Synthesis gives 103,173 cells (17,493.5 um2),
+       against 101,830 (17,314.3 um2) before (closure run 7). The floorplan
+       reads 52.74% of the frozen outline, and the floorplan and outline
+       checks accept up to a point above the 52% target. The outline is
+       unchanged.
