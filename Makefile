@@ -221,6 +221,13 @@ ci:
 	$(MAKE) --no-print-directory check_floorplan_fault
 	$(MAKE) --no-print-directory check_rc_fault
 	$(MAKE) --no-print-directory check_route_fault
+	$(MAKE) --no-print-directory line_faults
+
+# One-line faults of the RTL, each planted in a copy under build/, must fail the bench cases written for them.
+.PHONY: line_faults
+
+line_faults:
+	python3 tests/line_faults.py --work $(BUILD_DIR)/line_faults
 
 # The project's own checks and the hand-off views run beside sign-off's checks, and any failure fails the target.
 OWN_CHECKS = check_vt check_outline check_layers scan_shift four_state clock_report check_abstract check_views check_faults

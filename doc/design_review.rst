@@ -291,8 +291,12 @@ rules of the interface note.
        write report, and a page reported blind while in flight is cancelled
        once its outstanding copies are done (interface note, Table check
        bits).
-     - ``test=directed`` case ``blind_write``; the random runs inject
-       uncorrectable entries and the reference model cancels their pages
+     - ``test=directed`` cases ``blind_write`` and ``blind_edge`` (a
+       blind write swept across the round's decision and the commit, one
+       edge at a time); the random runs inject uncorrectable entries and
+       the reference model cancels their pages. ``make line_faults``
+       fails unless ``blind_edge`` catches the same-cycle blind check
+       with its slot lost (record "One-line faults")
    * - C10
      - The reset pins were bounded to one period with the clock latency
        ignored. A 400 ps path met that bound, yet a pin that rose 100 ps

@@ -266,4 +266,4 @@ standard-cell, tap and macro area over the core.
 
 Records that decided something without a full run: :doc:`band_regions`, :doc:`power_grid`, :doc:`check_floorplan`, :doc:`clock_gate_split`, :doc:`commit_depth`, :doc:`congestion_first`,
 :doc:`clock_tree_first`, :doc:`sram_clock_buffers`, :doc:`eco_first`, :doc:`eco_route`,
-:doc:`surviving_mutants`, :doc:`drc_draws`, :doc:`route_repeat`.
+:doc:`surviving_mutants`, :doc:`drc_draws`, :doc:`route_repeat`, :doc:`line_faults`.
